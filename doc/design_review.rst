@@ -1,0 +1,237 @@
+greenstone-pf design review
+===========================
+
+Before design work started, the plan was reviewed by reviewers who had no part
+in it, working concrete cases through it. Every finding below was shown with a
+failing case, and the specification now carries each fix. A second review of
+the plan added R2-1 and R2-2.
+
+Bench tests are named by their run (``test=replay``). Flow runs are named by
+stage. No bench test and no flow run has been done yet, so every status below
+is still open.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 17 10
+
+   * - ID
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - DR-1
+     - Four walks started two cycles apart finish at cycles 32, 34, 36 and 38
+       with four prefetches each. Replay had nowhere to keep the next walk, so
+       half of the matched walks lost their prefetches without any sign.
+     - high
+     - A walker holds its finished walk until replay takes it. Replay takes
+       waiting walks in rotating order.
+     - ``test=replay``: four walks ending within four cycles, each with four
+       in-page deltas, give sixteen prefetches
+     - test not yet run
+   * - DR-2
+     - A few PCs recurring in a fixed order stride through the ring in step.
+       The walkers then ask for one bank in the same cycle, and a walk takes 34
+       to 36 cycles instead of 32.
+     - medium
+     - Bank is ``i[2:0] ^ i[5:3]``. The latest lookup hit is offered for a
+       second cycle, so a walker freed in the off cycle can take it.
+     - ``test=chains``: conflict-free chains give one full-depth walk every
+       eight cycles. ``test=workload`` prints walks and history reads per
+       kilocycle.
+     - test not yet run
+   * - DR-3
+     - A +1 stream matched the nearest older pair, which has one delta after
+       it, so replay sent one prefetch whatever the degree. The walk also ran on
+       to depth 16, so that prefetch came after the next demand miss.
+     - medium
+     - The first match ends the walk. Replay repeats the following deltas in
+       order up to the degree limit.
+     - ``test=chains``: a +1 stream with a miss every 20 cycles gets four
+       prefetches, all before its next miss
+     - test not yet run
+   * - DR-4
+     - A head overwritten one lap earlier was still stored as a link. Its slot
+       had been rewritten in the next lap, so the epoch check passed and the
+       walk crossed into another PC's chain.
+     - medium
+     - A link is written only when the head is live for the new entry's slot
+       and lap, and is null otherwise. The index write also invalidates the
+       dead ways that its read found.
+     - ``test=stale``: a PC dormant for more than one lap, then two misses,
+       starts no walk into another PC's entries
+     - test not yet run
+   * - DR-5
+     - With ``hresetn`` through a two-flop synchronizer, the bridge stayed in
+       reset for two hclk cycles after the bus left it. A write in the first
+       cycle after reset got OKAY and was lost, and ``hreadyout`` could stay
+       low into the bus reset.
+     - high
+     - ``hresetn`` is released on an hclk edge and drives the hclk registers
+       directly, timed as an AHB input. Only its copy into clk_l2 is
+       synchronized. ``hreadyout`` is high in reset.
+     - ``test=reset_ahb``: a write and a read in the first cycle after
+       ``hresetn`` both complete correctly
+     - test not yet run
+   * - DR-6
+     - A read acknowledged as ``rst_l2_n`` asserted returned OKAY with data 0,
+       because the held read data had a reset. A write seen by clk_l2 as
+       ``hresetn`` asserted captured cleared fields.
+     - high
+     - Held address, write flag, write data and read data have no reset and are
+       read only under their request or acknowledge level. Only the levels and
+       state bits reset.
+     - ``test=reset_ahb``: each reset asserted in each cycle of an AHB read and
+       of a write gives the specified outcome
+     - test not yet run
+   * - DR-7
+     - A repeated clock spine with a tap every 50 um over 376 um put about
+       240 ps between the end taps at SS, far over the 80 ps skew limit and
+       the window for port registers.
+     - high
+     - clk_l2 runs untapped to the centre, then a balanced three-level tree of
+       equal segments feeds eight taps. CTS builds every leaf, SRAM clock pins
+       included, to one target latency.
+     - clock tree run: skew over every clk_l2 sink at SS and FF, and port
+       registers against the mean arrival
+     - planned with the first clock tree
+   * - DR-8
+     - The fakeram Liberty charges 1.345 pJ on every clock edge, enabled or
+       not, which is about 2.4 mW for a macro clocked every cycle. The sign-off
+       adds 1.0 or 0.6 mW on top, about three times the plan's count.
+     - medium
+     - Each SRAM clock pin has its own clock gate, enabled by that cycle's
+       access. The grid is sized on the sign-off total.
+     - power report of the virus run, with macro power per instance, before
+       the grid is sized
+     - planned with the first routed pass
+   * - DR-9
+     - Two interleaved arrays put the rails' bumps 35 um apart, and over a
+       68 um block each rail's feed depends on where the chip's array falls.
+     - medium
+     - IR drop is signed off at the worst of several array offsets. The
+       per-rail arrays first proposed here were replaced by the R2-1 fix.
+     - IR analysis at each bump offset, worst one reported
+     - planned with the first routed pass
+   * - R2-1
+     - IR sign-off counted twice the bumps that a 50 um pitch gives. With each
+       rail on its own 50 um array and VSS offset by 25 um, neighbouring bumps
+       are 35 um apart, and a 376 x 68 um block covers about 10 sites, which is
+       about 5 per rail and not 10.
+     - high
+     - One 50 um array is shared by both rails in a checkerboard. Offsets are
+       checked over the pattern's full repeat (0, 25, 50 and 75 um in x, 0 and
+       25 um in y).
+     - IR analysis at each bump offset
+     - planned with the first routed pass (the power grid comes with it)
+   * - R2-2
+     - An asynchronous assertion of ``rst_l2_n`` changed ``trn_ready`` and
+       ``pf_valid`` between clock edges, into the setup window of the L2's
+       running flops. Neither timing nor zero-delay simulation sees this.
+     - high
+     - ``rst_l2_n`` passes through two plain flops, so assertion and release
+       both fall on clk_l2 edges. That one synchronized reset clears the
+       domain and holds ``trn_ready`` and ``pf_valid`` low through registers.
+     - ``test=reset_l2``: ``rst_l2_n`` asserted at many offsets within the
+       cycle, and the ports change only just after clock edges
+     - test not yet run
+   * - L-1
+     - At real SS delays the link step needs about 700 ps a half, with a
+       160 um worst wire and the whole skew taken against it.
+     - low
+     - None needed, because it still fits in 1,111 ps. The link-step budget
+       in the specification carries these figures.
+     - placement run, timing of the link-step paths
+     - planned with the placement run
+   * - L-2
+     - The SRAM views ask for 50 ps of hold at every corner, more than a flop's
+       clock-to-Q at FF.
+     - low
+     - Hold buffers on the SRAM inputs, about 40 ps of the request half at SS,
+       are in the budget.
+     - clock tree run, hold at FF
+     - planned with the first clock tree
+   * - L-3
+     - The SDFH scan-input checks apply only with SE high, so functional hold
+       repair leaves them open.
+     - low
+     - Hold is repaired in shift mode as well as functional mode.
+     - clock tree run, hold in shift mode
+     - planned with the first clock tree
+   * - L-4
+     - An SRAM clock pin loads 25 fF.
+     - low
+     - Each pin is driven by its own clock gate (DR-8), within the 60 ps clock
+       slew limit.
+     - clock tree run, clock slew
+     - planned with the first clock tree
+   * - L-5
+     - A core sized from the pre-scan netlist comes out too small.
+     - low
+     - The core is sized from scan-flop cell area and the LEF macro area
+       (7,022 um2).
+     - placement run, utilization
+     - planned with the placement run
+   * - L-6
+     - The 12-bit index epoch repeats after 4,096 laps (about 18.6 ms at the
+       full rate), so a set untouched that long can follow another PC's chain.
+     - low
+     - Dead ways are invalidated on lookup. The rest costs only useless
+       prefetches and is listed as a known limitation.
+     - ``test=stale`` (dead-way invalidation)
+     - accepted as a limitation, test not yet run
+   * - L-7
+     - The kit's fakeram models OR a write into the old word.
+     - low
+     - The project's simulations use a corrected model under each macro's
+       name.
+     - every bench run, ``test=stale`` in particular
+     - test not yet run
+   * - L-8
+     - A gated register would miss its synchronous reset while its clock is
+       off.
+     - low
+     - Clock-gate enables include the synchronous reset.
+     - ``test=reset_l2``
+     - test not yet run
+   * - L-9
+     - A handshake could complete while the logic behind the port is in reset.
+     - low
+     - The synchronized reset holds ``trn_ready`` and ``pf_valid`` low (now
+       through registers, see R2-2).
+     - ``test=reset_l2``, ``test=reset_both``
+     - test not yet run
+   * - L-10
+     - Byte and halfword accesses, and out-of-range depth or degree values,
+       had no defined outcome.
+     - low
+     - Word accesses only, others get ERROR. Depth and degree are clamped on
+       write.
+     - ``test=ahb``
+     - test not yet run
+   * - L-11
+     - A throughput window that starts at an arbitrary cycle can be cut by the
+       two-cycle dispatch alignment.
+     - low
+     - The window starts at an accepted event after the index sweep.
+     - ``test=workload``
+     - test not yet run
+   * - L-12
+     - A candidate dropped by a full queue would still block its address in
+       the filter.
+     - low
+     - A candidate enters the filter only when the issue queue accepts it.
+     - ``test=backpressure``
+     - test not yet run
+   * - L-13
+     - At depth 16 four walkers feed replay at most half a prefetch a cycle,
+       so random-address PCs alone never load the prefetch port.
+     - low
+     - The power virus mixes random-address PCs with repeating-delta PCs and
+       reports each rate.
+     - ``test=workload``
+     - test not yet run

@@ -1,0 +1,225 @@
+greenstone-pf integration notes
+===============================
+
+greenstone-pf is the L2 delta-correlation prefetcher of one core, a flat ASAP7
+block with twelve SRAM macros that the chip places 128 times. These notes give
+what chip integration needs to place, clock, power and time it. Figures marked
+*target* have not been measured on a routed block yet.
+
+Hand-off views
+--------------
+
+``make views`` builds every view from the routed design into ``build/views/``.
+No routed pass has been done yet, so none of them exists today.
+
+==============  ===========  ==================================================
+view            format       corners or modes
+==============  ===========  ==================================================
+layout          GDS          one
+abstract        LEF          one
+timing model    Liberty      one per corner (SS and FF)
+netlist         Verilog      one, with the scan chains stitched
+parasitics      SPEF         one (ASAP7 has a single RC set)
+constraints     SDC          one per mode (``func`` and ``shift``)
+==============  ===========  ==================================================
+
+The SRAM macros have only a typical timing view, which we derate by 10% at SS
+and FF. Every figure in the Liberty model that passes through a macro is
+therefore an estimate.
+
+Outline and routing layers
+--------------------------
+
+The core is about 376 x 68 um (*target*, 5.5:1, long side east-west, 54%
+utilization). The twelve macros sit in one row along the south edge. Signals
+and clocks are routed on M1 to M7. M8 and M9 carry power straps alone.
+
+The south edge faces the L2 data arrays and carries no pins. The east edge has
+none either. The training and prefetch ports are on the north edge, facing the
+L2 miss and request queues, and everything else is on the west end.
+
+Ports and budgets
+-----------------
+
+The budgets are the delays outside the block, counted from the mean clock
+arrival at the block's port registers (see Clocks). The block keeps the rest
+of the period, so it has 611 ps from a clk_l2 input to its register and 666 ps
+from its register to a clk_l2 output, before uncertainty. Every input is timed
+as driven by ``BUFx4_ASAP7_75t_R``.
+
+North edge, in the ``func`` mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 8 30 16
+
+   * - ports
+     - dir
+     - budget
+     - load
+   * - ``trn_valid``, ``trn_line_addr[45:0]``, ``trn_pc_sig[15:0]``
+     - in
+     - 500 ps input on clk_l2
+     -
+   * - ``trn_ready``
+     - out
+     - 445 ps output on clk_l2
+     - 5 fF
+   * - ``pf_valid``, ``pf_line_addr[45:0]``
+     - out
+     - 445 ps output on clk_l2
+     - 5 fF
+   * - ``pf_ready``
+     - in
+     - 500 ps input on clk_l2
+     -
+
+``trn_*`` sit above the intake, near the west end of the edge, and ``pf_*``
+above the issue queue at the east end.
+
+West edge, in the ``func`` mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 8 30 16
+
+   * - ports
+     - dir
+     - budget
+     - load
+   * - ``clk_l2``, ``hclk``
+     - in
+     - clocks
+     -
+   * - ``rst_l2_n``
+     - in
+     - asynchronous, bounded to one clk_l2 period
+     -
+   * - ``hresetn``
+     - in
+     - 2.0 ns input on hclk
+     -
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``,
+       ``hburst[2:0]``, ``hprot[3:0]``, ``hmastlock``, ``hready``,
+       ``hwdata[31:0]``
+     - in
+     - 2.0 ns input on hclk
+     -
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     - 2.0 ns output on hclk
+     - 10 fF
+   * - ``scan_en``, ``scan_in[15:0]``
+     - in
+     - none (``scan_en`` held low)
+     -
+   * - ``scan_out[15:0]``
+     - out
+     - none
+     - 10 fF
+
+In the ``shift`` mode every port, scan ports included, has 4.0 ns in and out
+and a 10 fF load.
+
+Clocks
+------
+
+======  ========  =================  ================  ===========
+clock   period    setup uncertainty  hold uncertainty  shift mode
+======  ========  =================  ================  ===========
+clk_l2  1.111 ns  33 ps              8 ps              10 ns
+hclk    4.0 ns    120 ps             8 ps              10 ns
+======  ========  =================  ================  ===========
+
+The two clocks are asynchronous. Every crossing between them is synchronized
+inside the block.
+
+Skew over every clk_l2 sink, SRAM clock pins included, is held within 80 ps at
+SS and FF. The registers on port paths lie within 56 ps (5% of the period) of the mean clock
+arrival, and the port budgets count from that mean. For the chip this means
+the block behaves as if its port registers were clocked at one insertion delay,
+which the Liberty model carries. The insertion delay itself is a *target* until
+the first clock tree is built.
+
+Both clocks must run during a reset, because the registers use synchronous
+resets.
+
+Resets
+------
+
+``rst_l2_n`` may be asserted and released asynchronously at the pin. Inside,
+it passes through two plain flops, so both its assertion and its release take
+effect on clk_l2 edges, and that synchronized reset holds ``trn_ready`` and
+``pf_valid`` low through registers. The L2 therefore never sees those ports
+change between clock edges. Events and prefetches can still transfer in the
+one or two cycles before the synchronized reset takes hold, and the reset then
+discards those events with the rest of the training state.
+
+``hresetn`` is released on an hclk edge, as AHB-Lite defines it. It drives the
+hclk registers directly and is timed as an hclk input with the 2.0 ns budget.
+While it is low, ``hreadyout`` is high and ``hresp`` low.
+
+==========  ===================================
+reset       minimum length
+==========  ===================================
+rst_l2_n    32 clk_l2 cycles and 4 hclk cycles
+hresetn     32 clk_l2 cycles and 4 hclk cycles
+==========  ===================================
+
+Each domain can be reset alone:
+
+* ``rst_l2_n`` alone clears the training, walking and prefetch logic and the
+  registers. ``trn_ready`` stays low for a further 256 cycles after release
+  while the index table is swept. AHB transfers get ERROR while the reset
+  lasts, and every transfer from the fourth hclk cycle after release on
+  completes normally.
+* ``hresetn`` alone clears the AHB side. Training and prefetching go on, and a
+  write that the clk_l2 side has already seen takes effect.
+
+Scan
+----
+
+The block has full scan on 16 chains, with ``scan_in[15:0]``,
+``scan_out[15:0]`` and ``scan_en``. Chains 0 to 14 hold clk_l2 flops and
+chain 15 holds the hclk flops. The scan flop (``SDFH``) has only a QN output,
+so the data inverts at each flop along a chain, and the pattern generator must
+allow for that. Shift runs at 10 ns on both clocks.
+
+``scan_en`` must be held low in functional operation. While it is high the
+clock gates are forced open and every SRAM chip enable is held low. The reset
+synchronizers and the crossing synchronizers are not on any chain. The SRAM
+macros are not tested through the chains, and the block has no memory test of
+its own.
+
+Power
+-----
+
+The rails are ``VDD`` and ``VSS``. The grid has M1 and M2 rails, M5, M6 and M7
+straps, and M8 and M9 straps for power alone. The block expects one bump array
+on a 50 um pitch in both directions over it, with VDD and VSS sites in a
+checkerboard, so bumps of one rail are 70.7 um apart on the diagonal and
+100 um apart along a row. A 376 x 68 um block covers about ten sites, which is
+about five per rail. Each bump is a 16 um pad on the M9 straps below it.
+
+The chip sets where the array falls on the block, so IR drop is analysed with
+the array shifted by 0, 25, 50 and 75 um in x and 0 and 25 um in y, and the
+worst case counts.
+
+The block holds static drop to 3% per rail at 1.25 times the power-virus power,
+which is 18.9 mV at 0.63 V. Because static drop is linear in current this is
+checked as 2.4% (15.1 mV) at the virus power. That 3% is this block's share of
+the supply budget. In the chip the drops of the levels add, so the chip's own
+grid and the package drop come on top of it and must fit in what remains. The
+virus power and the measured drop are *targets* until the first routed pass.
+
+Besides the macros' Liberty power, the power analysis counts 1.0 mW for each of
+the eight ``fakeram_256x64`` and 0.6 mW for each of the four
+``fakeram7_256x32``, which is 10.4 mW a block.
+
+128 copies
+----------
+
+Every figure of the block is paid 128 times on the chip. At the *target*
+outline the cores alone take about 3.27 mm2 (128 x 25,568 um2), and the fixed
+SRAM power above comes to 1.33 W. A strap added to clear a hot spot in one
+block is added in all 128, so straps are kept to what the IR analysis needs.

@@ -1,0 +1,426 @@
+greenstone-pf specification
+===========================
+
+greenstone-pf is the L2 delta-correlation prefetcher of one server core. It
+watches the L2's demand misses and prefetch hits, keeps a per-PC history of
+line addresses in a ring of SRAM, walks each new event's chain back in time to
+find a repeating pair of address deltas, and sends up to four prefetch line
+addresses to the L2 request queue. It is one flat block on ASAP7 with twelve
+SRAM macros, clocked at 900 MHz, and the chip carries 128 copies of it.
+
+This document is the reference for the RTL, the reference model and the
+testbench. The port and register behaviour, including every case where two
+requests meet on one resource, is in the interface document; this one gives
+the function, the sizes, the clocking and the floorplan.
+
+Clocks and modes
+----------------
+
+=========  ==========  ====================================================
+clock      period      use
+=========  ==========  ====================================================
+clk_l2     1.111 ns    all training, walking and prefetch logic, registers
+hclk       4.0 ns      AHB-Lite slave side of the register bridge
+=========  ==========  ====================================================
+
+The clocks are asynchronous. Two modes are timed: ``func`` with the periods
+above and ``shift`` (scan shift) with both clocks at 10 ns.
+
+Targets are met at the SS corner (0.63 V, 100 C) with 5% on-chip variation, and
+hold also at FF. Setup uncertainty is 33 ps on clk_l2 and 120 ps on hclk; hold
+uncertainty is 8 ps on both. Skew over every clk_l2 sink, SRAM clock pins
+included, is at most 80 ps.
+
+Ports
+-----
+
+=====================  =====  ======  ==========================================
+port                   dir    width   function
+=====================  =====  ======  ==========================================
+clk_l2                 in     1       functional clock
+rst_l2_n               in     1       clk_l2 domain reset, active low, asynchronous at the pin
+hclk                   in     1       AHB-Lite clock
+hresetn                in     1       AHB-Lite reset, active low, released on an hclk edge
+trn_valid              in     1       training event valid
+trn_ready              out    1       training event accepted when high with trn_valid
+trn_line_addr          in     46      line address of the miss or prefetch hit
+trn_pc_sig             in     16      PC signature
+pf_valid               out    1       prefetch request valid
+pf_ready               in     1       request queue accepts
+pf_line_addr           out    46      prefetch line address
+hsel .. hready         in     --      AHB-Lite slave inputs (haddr 12, htrans 2, hwrite, hsize 3, hburst 3, hprot 4, hmastlock, hwdata 32)
+hrdata                 out    32      read data
+hreadyout              out    1       transfer done
+hresp                  out    1       0 OKAY, 1 ERROR
+scan_en                in     1       scan shift enable
+scan_in                in     16      chain inputs
+scan_out               out    16      chain outputs
+=====================  =====  ======  ==========================================
+
+Every output is driven from a register, apart from ``scan_out`` (a chain's last
+flop) and the tie-low that stands on ``scan_out`` in the RTL before the chains
+are stitched.
+
+Sizes
+-----
+
+================================  =============  ===========================================
+item                              size           note
+================================  =============  ===========================================
+index table                       256 sets x 4   one way per ``fakeram7_256x32``
+index entry                       32 bits        valid, tag (8), head (11), epoch (12)
+history ring                      2,048 entries  eight ``fakeram_256x64``, 256 rows each
+history entry                     64 bits        line address (46), link (11), epoch (7)
+walkers                           ``WALKERS``    planned 4, accepted 3 to 6
+walk depth                        1 to 16        links followed at most
+prefetch degree                   1 to 4         prefetches per matched walk at most
+recent-prefetch filter            32 entries     FIFO replacement, 46-bit compare
+issue queue                       16 entries     FIFO
+================================  =============  ===========================================
+
+Bit layouts, most significant first: an index entry is
+``{valid, tag[7:0], head[10:0], epoch[11:0]}`` and a history entry is
+``{line_addr[45:0], link[10:0], epoch[6:0]}``.
+
+Training
+--------
+
+Intake
+~~~~~~
+
+The training port is a valid/ready port that transfers an event in each cycle
+where ``trn_valid`` and ``trn_ready`` are both high. A two-entry skid buffer
+holds accepted events. ``trn_ready`` is high whenever the buffer has a free
+entry, the index sweep is finished and the domain is out of reset, and it comes
+from a register. Events leave the buffer in order, one on each even cycle of the
+dispatch schedule, so the sustained rate is exactly one event every two cycles:
+500 events per thousand cycles.
+
+When training is disabled (``CTRL.train_en`` low) events are still accepted and
+counted, but they touch neither table and start no walk. The L2 is never held
+off by the prefetcher apart from the sweep, reset and the buffer being full.
+
+Index table
+~~~~~~~~~~~
+
+The set of an event is ``pc_sig[7:0] ^ pc_sig[15:8]`` and its tag is
+``pc_sig[15:8]``. A dispatched event reads all four ways of its set in cycle
+*t* (an even cycle). The table is written three cycles later, in cycle *t+3*
+(odd). An event dispatched in *t+2* reads before that write lands; it gets the
+pending write forwarded for every way of its set that the write touches, so it
+sees exactly the state that the previous event left.
+
+The insert pointer ``slot`` (11 bits) and the lap counter ``lap`` (12 bits)
+count the ring. Each trained event takes ``slot``, then ``slot`` advances by one
+and ``lap`` advances when ``slot`` wraps from 2,047 to 0. Both are zero after
+reset.
+
+A stored head ``h`` with epoch ``e`` is *live* for a new event at slot ``s`` in
+lap ``L`` when ``e == L`` and ``h < s``, or ``e == L - 1`` (modulo 4,096) and
+``h > s``. A live head still holds the entry that was written for it. A valid
+way that is not live is *dead*.
+
+The lookup hits a way when it is valid and its tag equals the event's tag. The
+write in *t+3*:
+
+* writes the hit way, or else the victim way, with ``{1, tag, s, L}``;
+* writes every other way of the set that the read found dead with all zeros
+  (invalid), in the same cycle.
+
+The victim is the lowest-numbered way that is invalid or dead; if every way is
+live, it is the way whose head is oldest, that is, with the largest
+``(s - head) mod 2048``, the lowest-numbered on a tie.
+
+The event's *link* is the hit way's head if that head is live, and ``s`` itself
+(null) otherwise.
+
+History ring
+~~~~~~~~~~~~
+
+Entry ``i`` of the ring lives in bank ``i[2:0] ^ i[5:3]`` at row ``i[10:3]``.
+Eight consecutive entries use eight different banks, and chains with a fixed
+stride through the ring do not stay in step on one bank.
+
+The event's entry ``{line_addr, link, L[6:0]}`` is written at slot ``s`` in
+cycle *t+3*, the same cycle as its index write. The insert takes the bank ahead
+of every walker in that cycle.
+
+After ``rst_l2_n`` the index sweep writes all 256 sets invalid, one set per
+cycle, in 256 cycles, while ``trn_ready`` stays low. The history ring is not
+cleared: its stale contents cannot be reached, because every link is written
+only to a live head.
+
+Walkers
+~~~~~~~
+
+An event whose lookup hit a live head starts a walk when training and walking
+are enabled and a walker is free. The hit is offered in the cycle in which the
+lookup resolves and in the next, so that a walker freed in the off cycle can
+still take it. The lowest-numbered free walker takes it. If no walker is free in
+either cycle, the event trains unwalked. A walker samples the depth and degree
+limits when it starts, so a limit written during a walk applies to later walks
+only.
+
+A walker holds the trigger address ``A0`` (the new event's line address), the
+next link, and the expected epoch. It then repeats a link step:
+
+1. It requests the bank of the link target ``j``, row ``j[10:3]``. If the bank's
+   arbiter grants, the macro reads at the end of this cycle.
+2. The entry's data returns to the walker's register at the end of the next
+   cycle.
+
+A step therefore takes two cycles without bank conflicts; a request that is not
+granted is presented again in the next cycle, and each such cycle counts one
+bank conflict. The expected epoch for target ``j`` reached from the entry at
+index ``c`` with epoch ``ec`` is ``ec`` when ``j < c`` and ``ec - 1`` (modulo
+128) otherwise. For the first step, ``c`` is the new event's slot and ``ec`` is
+``L[6:0]``.
+
+The returned entry gives address ``A_n`` for link number ``n`` (1 for the first
+link). The walk ends at the first of:
+
+* a stale entry: the entry's epoch differs from the expected epoch; it adds no
+  address and counts one stale link;
+* a delta match (below), which makes the walk a matched walk;
+* ``n`` equal to the depth limit;
+* a null link: the returned link equals the entry's own index.
+
+Each returned entry that is not stale counts one link. A walker that ends
+without a match is free in the next cycle. A matched walker holds its result
+until replay takes it, and is then free.
+
+Delta match
+~~~~~~~~~~~
+
+Deltas are taken between consecutive addresses of the walk:
+``d_n = A_(n-1) - A_n``, so ``d_1`` is the newest. A delta in the range
+-32,767 to +32,767 lines is kept as a 16-bit signed value; any other delta is
+kept as the code ``16'h8000``, which never matches.
+
+When ``d_n`` arrives, for ``n >= 3``, the pair ``(d_(n-1), d_n)`` is compared
+with the newest pair ``(d_1, d_2)``. They match when ``d_(n-1) == d_1``,
+``d_n == d_2`` and none of the four is the code. Walking backward in time, the
+first match found is the most recent older occurrence of the newest pair, and it
+ends the walk. With the match at ``n``, the deltas that followed the older pair
+in time are, oldest first, ``f_1 = d_(n-2), f_2 = d_(n-3), ..., f_(n-2) = d_1``.
+The walk keeps the first ``m = min(n - 2, 4)`` of them for replay.
+
+Examples:
+
+* A +1 stream (addresses 100, 101, 102, 103 with 103 newest) gives
+  ``d_1 = d_2 = d_3 = 1``; the match is at ``n = 3``, and ``f_1 = 1`` with
+  ``m = 1``.
+* Addresses 0, 1, 3, 4, 6, 7, 9 (9 newest) have newest deltas ``d_1 = 2``,
+  ``d_2 = 1``; the match is at ``n = 4`` (``d_3 = 2``, ``d_4 = 1``), giving
+  ``f_1 = d_2 = 1``, ``f_2 = d_1 = 2``, ``m = 2``.
+
+Replay
+~~~~~~
+
+Replay takes matched walks in rotating order among the walkers that hold one,
+starting after the walker it took last, and produces one candidate per cycle.
+For a walk with trigger ``A0``, deltas ``f_1 .. f_m`` and degree limit ``g``
+(sampled when the walk started), the candidates are
+
+``p_k = p_(k-1) + f_(((k-1) mod m) + 1)`` for ``k = 1 .. g``, with ``p_0 = A0``,
+
+so the deltas repeat in order when fewer than ``g`` followed the match. The
+walk ends at the first candidate whose 4 KB page (``p[45:6]``) differs from the
+trigger's; that candidate and the rest are not produced. With ``CTRL.issue_en``
+low, replay still takes and ends walks but produces no candidates.
+
+For the +1 stream above with ``g = 4`` the candidates are 104, 105, 106 and
+107, provided they lie in the page of 103.
+
+Filter and issue queue
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each candidate is compared with the 32 entries of the recent-prefetch filter,
+on all 46 bits. A candidate that hits is dropped and counts one filter hit.
+Otherwise it goes to the 16-entry issue queue. If the queue is full it is
+dropped and counts one queue drop; if the queue accepts it, it enters the filter
+in the same cycle, replacing the oldest entry. Every candidate sees every
+earlier accepted candidate, including the one accepted in the cycle before, so
+two equal candidates of one walk give one prefetch.
+
+The queue drives ``pf_valid`` and ``pf_line_addr`` in FIFO order and removes the
+head in each cycle in which ``pf_valid`` and ``pf_ready`` are high. A full queue
+never stalls replay or training. After reset the filter holds no valid entry.
+
+Throughput
+~~~~~~~~~~
+
+=========================================  ======================  =====================================
+figure                                     value                   condition
+=========================================  ======================  =====================================
+events accepted per 1,000 cycles           500                     ``trn_valid`` and ``pf_ready`` held high
+history reads per cycle, four walkers      2                       no bank conflicts
+full-depth walks per cycle, four walkers   1/8                     depth 16, no conflicts
+prefetches per cycle from replay           1                       while a matched walk is waiting
+bank busy share, four walkers              about 31%               two reads and half an insert a cycle
+=========================================  ======================  =====================================
+
+The workload run measures the first figure over a window of 2,000 cycles that
+starts at an accepted event after the index sweep, with ``trn_valid`` and
+``pf_ready`` held high, and prints ``FIGURE train_events_per_kcycle N`` where N
+is the count times 1,000 / 2,000. It must be at least 500.
+
+Registers
+---------
+
+The registers sit in the clk_l2 domain and are reached through the AHB-Lite
+bridge. Only 32-bit accesses are supported. Their map and access rules are in
+the interface document. They hold the enables (``train_en``, ``walk_en``,
+``issue_en``, all set after reset), the depth limit (reset 16) and degree limit
+(reset 4), each clamped on write to its range, and nine 32-bit wrapping
+counters: events, walks, links, stale links, matches, prefetches, filter hits,
+queue drops and bank conflicts.
+
+Clocks, resets and crossings
+----------------------------
+
+All registers use synchronous resets, since ASAP7 has no scan flop with an
+asynchronous reset, so both clocks must run during a reset.
+
+``rst_l2_n`` passes through a two-flop synchronizer of plain flops, so both its
+assertion and its release fall on clk_l2 edges. The synchronized reset clears
+the clk_l2 domain, and it is also the signal that holds ``trn_ready`` and
+``pf_valid`` low, both through registers. The ports therefore never change
+between clock edges, and no handshake completes in a cycle where the logic
+behind the port is in reset. A transfer can complete in the one or two cycles
+between the pin's fall and the synchronized reset; the reset then discards it,
+as it discards all training state.
+
+``hresetn`` is released on an hclk edge as AHB-Lite defines it, so it drives the
+hclk registers' synchronous resets directly. Each domain sees the other's reset
+through a two-flop synchronizer.
+
+The bridge's crossings are a four-phase request from hclk to clk_l2 and an
+acknowledge back, each through a two-flop synchronizer. The address, write flag
+and write data held on the hclk side, and the read data held on the clk_l2
+side, have no reset and stay stable while the level that qualifies them is high.
+
+Minimum reset lengths:
+
+=========  ===================================  =========
+reset      minimum                              reason
+=========  ===================================  =========
+rst_l2_n   32 clk_l2 cycles and 4 hclk cycles   clears the synchronizers and the request handshake
+hresetn    4 hclk cycles and 32 clk_l2 cycles   lets the clk_l2 side see it and drop a half-done request
+=========  ===================================  =========
+
+A reset of one domain alone:
+
+* ``rst_l2_n``: the clk_l2 domain clears, ``trn_ready`` and ``pf_valid`` fall,
+  the registers return to their reset values and the counters to zero, the
+  queue and filter empty, and the index sweep runs after release. The hclk side
+  answers every AHB transfer with an ERROR response while it sees the reset, and
+  a transfer waiting for its acknowledge ends the same way.
+* ``hresetn``: the hclk side clears, ``hreadyout`` is high and ``hresp`` low.
+  The clk_l2 side completes a request it has already seen; a write it has seen
+  takes effect, and a request it has not seen is dropped. Training and
+  prefetching continue.
+
+Each side starts a handshake only when it sees the other's level low, and the
+clk_l2 side ignores a request until it has seen the request low once since its
+own reset, so a request left high by one reset is never performed twice.
+
+Test
+----
+
+Every flop except the two reset synchronizers and the four crossing
+synchronizer stages is replaced by a scan flop (``SDFHx*``) after the
+floorplan. Sixteen chains are stitched by location after global placement:
+chains 0 to 14 hold clk_l2 flops, chain 15 the hclk flops. No chain crosses a
+domain or ends on a synchronizer's first stage. Because the scan flop has only
+QN, each flop inverts along the chain. Clock gates are ``ICGx1_ASAP7_75t_R``
+behind a wrapper with SE on ``scan_en``, and every SRAM chip enable is held
+low while ``scan_en`` is high.
+
+Each SRAM clock pin is driven by its own clock gate, enabled in the cycle in
+which the macro is read or written, so the macro's clock energy follows its use.
+
+The kit's behavioural SRAM models OR a write into the old word. Simulations of
+the project use a corrected model of each macro, under the macro's own name,
+in which a write replaces the word and a read returns the old word.
+
+Floorplan
+---------
+
+The core is long and thin, long side east-west, between 5:1 and 6:1 at 54%
+utilization. The twelve macros sit in one row flush with the south edge, the
+index ways at the west end of the row and the history banks in four mirrored
+pairs, so that the pin edges of a pair face each other across a channel of at
+least 14 um. Walkers, arbiters and the return crossbar are held by a placement
+region over the middle of the history row, about 80 um wide, which bounds the
+worst bank-to-walker wire near 160 um.
+
+=========================  ======================================================
+edge                       pins
+=========================  ======================================================
+north                      ``trn_*`` above the intake, ``pf_*`` above the issue queue
+west                       AHB-Lite, clocks, resets, scan
+south                      none (faces the L2 data arrays)
+east                       none
+=========================  ======================================================
+
+The core size follows from the synthesised area with flops counted as scan
+flops. Macro area is 7,022 um2 (eight 16.72 x 42 um and four 8.36 x 42 um).
+With about 7,000 um2 of cells the core is about 376 x 68 um.
+
+Signal routing uses M1 to M7. M8 and M9 carry power only.
+
+Link-step budget
+~~~~~~~~~~~~~~~~
+
+Estimates at SS with 5% derate and 10% on the SRAMs, which have only a typical
+view, with the whole 80 ps of skew taken against the path:
+
+=========  ======================================================================  ========
+half       path                                                                    estimate
+=========  ======================================================================  ========
+return     SRAM clock-to-Q 240, buffer 30, wire 160 um 150, 8:1 mux 130,           693 ps
+           setup 30, uncertainty 33, skew 80
+request    flop clock-to-QN 110, decode and arbitration 180, row mux 70,           718 ps
+           hold buffer 40, wire 160 um 150, SRAM setup 55, uncertainty 33, skew 80
+=========  ======================================================================  ========
+
+The SRAM views ask for 50 ps of hold at every corner, so their inputs take hold
+buffers, which the request half pays for. Both halves fit in 1,111 ps.
+
+Clock tree and power grid
+-------------------------
+
+``clk_l2`` enters on the west edge and runs through repeaters without taps to
+the middle of the block. A balanced three-level tree of equal M6 segments then
+reaches eight tap points at the centre plus and minus 94, 47 and 23.5 um, and
+the clock tree builder makes the leaves under every tap to one target latency,
+with each SRAM clock gate as a sink. ``hclk`` has a small tree at the west end.
+Registers on port paths must lie within 56 ps (5% of the period) of the mean clock arrival.
+
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9 for
+power alone. The block is fed from one bump array on a 50 um pitch in both
+directions, whose sites alternate between VDD and VSS in a checkerboard, so
+bumps of one rail are 70.7 um apart on the diagonal and 100 um apart in a row.
+Each bump is a 16 um pad over the M9 straps below it. The array's offset against
+the block is set by the chip, so IR drop is analysed with the array shifted by
+0, 25, 50 and 75 um in x and 0 and 25 um in y (a shift of 50 um in y only swaps
+the rails, like one in x), and the worst case is reported.
+
+Static IR drop must stay within 3% of the supply on each rail at 1.25 times the
+power-virus power. Because static drop is linear in current this is held as
+2.4% at the virus power. The virus power counts 1.0 mW for each 256x64 macro
+and 0.6 mW for each 256x32 macro on top of their Liberty power.
+
+SLVT cells are at most 25% of instances.
+
+Known limitations
+-----------------
+
+* The index epoch has 12 bits, so it repeats after 4,096 laps of the ring
+  (about 18.6 ms at the full event rate). A set untouched for that long can
+  then follow another PC's chain, which costs useless prefetches but no error
+  of function.
+* The history epoch has 7 bits, so a link can only be judged stale within 127
+  laps. Links live at insert cannot outlast one lap without being overwritten,
+  so this does not limit the stale rule.
