@@ -55,8 +55,10 @@ both high. An OKAY transfer holds ``hreadyout`` low while the request crosses
 to ``clk_l2`` and the acknowledge returns, usually four to six hclk cycles, and
 ends with ``hreadyout`` high and ``hresp`` low, with ``hrdata`` valid for a
 read. ``hrdata`` is not defined in other cycles. IDLE and BUSY transfers and
-unselected cycles get a zero-wait OKAY. While ``hresetn`` is low, ``hreadyout``
-is high and ``hresp`` low.
+unselected cycles get a zero-wait OKAY. From the first rising ``hclk`` edge at
+which ``hresetn`` is low until the reset ends, ``hreadyout`` is high and
+``hresp`` low. The reset is synchronous, so the cycle before that edge still
+shows the state that the reset interrupted.
 
 A transfer that is waiting for its acknowledge when the hclk side sees the
 clk_l2 reset ends with an ERROR response, and its write may or may not have

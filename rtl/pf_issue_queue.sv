@@ -1,0 +1,93 @@
+// Sixteen-entry prefetch issue queue: a head register on the port and fifteen
+// stored entries behind it
+module pf_issue_queue (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        push_valid,
+  input  logic [45:0] push_address,
+  output logic        full,
+  output logic        empty,
+  input  logic        pf_ready,
+  output logic        pf_valid,
+  output logic [45:0] pf_line_addr
+);
+
+  localparam int STORE = 15;
+
+  logic head_valid;
+  logic [45:0] store [STORE];
+  logic [3:0] read_pointer;
+  logic [3:0] write_pointer;
+  logic [3:0] stored;
+  logic [3:0] stored_next;
+  logic store_empty;
+  logic refill;
+  logic load_store;
+  logic load_push;
+  logic write_store;
+  logic head_valid_next;
+  logic [45:0] refill_address;
+
+  // The head is a register, and the synchronized reset (also a register)
+  // takes pf_valid low in the first cycle of a reset.
+  assign pf_valid = head_valid & ~rst;
+  assign empty = ~head_valid;
+
+  // head refill, straight from the push when nothing is stored
+  // pf_ready arrives late, so it only picks between the held head and a
+  // refill address that is ready before it.
+  assign refill = ~head_valid | pf_ready;
+  assign refill_address = store_empty ? push_address : store[read_pointer];
+  assign load_store = refill & ~store_empty;
+  assign load_push = refill & store_empty & push_valid;
+  assign head_valid_next = (head_valid & ~pf_ready) | ~store_empty | push_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      pf_line_addr <= '0;
+    end else begin
+      head_valid <= head_valid_next;
+      if (refill) begin
+        pf_line_addr <= refill_address;
+      end
+    end
+  end
+
+  // store
+  // The word is written whenever a push arrives and the queue is not full, so
+  // its enable does not wait for pf_ready. The slot at the write pointer is
+  // free then, and the pointer only moves if the push was not taken by the head.
+  assign write_store = push_valid & ~full & ~load_push;
+  assign stored_next = stored + 4'(write_store) - 4'(load_store);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pointer <= '0;
+      write_pointer <= '0;
+      stored <= '0;
+      store_empty <= 1'b1;
+      full <= 1'b0;
+      for (int i = 0; i < STORE; i++) begin
+        store[i] <= '0;
+      end
+    end else begin
+      if (push_valid && !full) begin
+        store[write_pointer] <= push_address;
+      end
+      if (write_store) begin
+        write_pointer <= (write_pointer == 4'(STORE - 1)) ? 4'd0 : write_pointer + 4'd1;
+      end
+      if (load_store) begin
+        read_pointer <= (read_pointer == 4'(STORE - 1)) ? 4'd0 : read_pointer + 4'd1;
+      end
+      stored <= stored_next;
+
+      // Both flags are registers because they gate the filter's push and the
+      // head refill, which have little time left in the cycle.
+      store_empty <= (stored_next == 4'd0);
+      full <= head_valid_next & (stored_next == 4'(STORE));
+    end
+  end
+
+endmodule
