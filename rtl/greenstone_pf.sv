@@ -1,6 +1,6 @@
 // greenstone-pf top level
 module greenstone_pf #(
-  parameter int WALKERS = 4
+  parameter int WALKERS = 6
 ) (
   input  logic        clk_l2,
   input  logic        rst_l2_n,
@@ -42,6 +42,11 @@ module greenstone_pf #(
   logic rst_l2;
   logic rst_ahb;
 
+  logic register_train_en;
+  logic register_walk_en;
+  logic register_issue_en;
+  logic [4:0] register_depth_limit;
+  logic [2:0] register_degree_limit;
   logic train_en;
   logic walk_en;
   logic issue_en;
@@ -225,11 +230,11 @@ module greenstone_pf #(
     .access_word      (access_word),
     .access_wdata     (access_wdata),
     .access_rdata     (access_rdata),
-    .train_en         (train_en),
-    .walk_en          (walk_en),
-    .issue_en         (issue_en),
-    .depth_limit      (depth_limit),
-    .degree_limit     (degree_limit),
+    .train_en         (register_train_en),
+    .walk_en          (register_walk_en),
+    .issue_en         (register_issue_en),
+    .depth_limit      (register_depth_limit),
+    .degree_limit     (register_degree_limit),
     .sweep_busy       (sweep_busy),
     .queue_empty      (queue_empty),
     .walker_busy      (walker_busy),
@@ -245,5 +250,23 @@ module greenstone_pf #(
   );
 
   assign scan_out = '0;
+
+  // The register file sits at the west end and its users span the block, so
+  // each setting is copied once more to give the long wire its own cycle.
+  always_ff @(posedge clk_l2) begin
+    if (rst_l2) begin
+      train_en     <= 1'b1;
+      walk_en      <= 1'b1;
+      issue_en     <= 1'b1;
+      depth_limit  <= 5'd16;
+      degree_limit <= 3'd4;
+    end else begin
+      train_en     <= register_train_en;
+      walk_en      <= register_walk_en;
+      issue_en     <= register_issue_en;
+      depth_limit  <= register_depth_limit;
+      degree_limit <= register_degree_limit;
+    end
+  end
 
 endmodule

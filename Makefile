@@ -1,0 +1,36 @@
+# greenstone_pf build and checks
+SHELL := /bin/bash
+CONFIG := signoff/greenstone_pf.toml
+SIGNOFF := signoff run $(CONFIG)
+JOBS ?= 8
+
+.PHONY: all bench mutants coverage early ci signoff lock
+
+all: place
+
+-include flow/flow.mk
+
+# Function
+lock:
+	signoff lock
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench -j $(JOBS)
+
+mutants:
+	$(SIGNOFF) --only mutants --out build/signoff/mutants -j $(JOBS)
+
+coverage:
+	$(SIGNOFF) --only coverage --out build/signoff/coverage -j $(JOBS)
+
+# Constraints on the placed database
+early:
+	$(SIGNOFF) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early -j $(JOBS)
+
+# Continuous integration
+ci:
+	bash scripts/run_ci.sh
+
+# Full sign-off
+signoff:
+	$(SIGNOFF) -j $(JOBS)

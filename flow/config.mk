@@ -1,0 +1,75 @@
+# greenstone_pf design configuration for OpenROAD-flow-scripts (asap7)
+
+GREENSTONE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+GREENSTONE_SCRIPTS = $(GREENSTONE_ROOT)/flow/scripts
+
+export DESIGN_NAME = greenstone_pf
+export DESIGN_NICKNAME = greenstone_pf
+export PLATFORM = asap7
+
+# Design sources
+export VERILOG_FILES = $(sort $(wildcard $(GREENSTONE_ROOT)/rtl/*.sv))
+export SDC_FILE = $(GREENSTONE_ROOT)/constraints/greenstone_pf_func.sdc
+export GREENSTONE_SDC = $(SDC_FILE)
+
+# SRAM macros, the kit's own views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Threshold voltages, LVT first for the flops and clock buffers
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Corners
+# The SRAMs have one typical view, which stands in at both corners.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+
+# Synthesis maps to LVT and RVT alone, so that SLVT only comes in where timing
+# repair asks for it and stays well under its 25% cap. DONT_USE_CELLS is given
+# on make's command line, hence the override.
+ifneq ($(filter do-yosys,$(MAKECMDGOALS)),)
+override DONT_USE_CELLS += *_ASAP7_75t_SL
+endif
+
+# Floorplan
+# The outline is derived from the synthesized area by the PRE_FLOORPLAN hook.
+export GREENSTONE_UTILIZATION = 54
+export GREENSTONE_ASPECT = 5.5
+export GREENSTONE_DIE_MARGIN = 2.16
+export GREENSTONE_CHANNEL = 14.4
+export GREENSTONE_REGION_WIDTH = 80
+export GREENSTONE_SCAN_CHAINS = 16
+export PRE_FLOORPLAN_TCL = $(GREENSTONE_SCRIPTS)/floorplan_outline.tcl
+export POST_FLOORPLAN_TCL = $(GREENSTONE_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(GREENSTONE_SCRIPTS)/macro_placement.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export POST_MACRO_PLACE_TCL = $(GREENSTONE_SCRIPTS)/walker_region.tcl
+export PDN_TCL = $(GREENSTONE_SCRIPTS)/power_grid.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(GREENSTONE_SCRIPTS)/pin_placement.tcl
+export PLACE_PINS_ARGS = -exclude bottom:* -exclude right:*
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(GREENSTONE_SCRIPTS)/post_global_place.tcl
+export GREENSTONE_SCAN_ORDER = $(RESULTS_DIR)/scan_chains.txt
+export GREENSTONE_PLACE_REPORT = $(REPORTS_DIR)/3_3_place_checks.rpt
+
+# Timing repair
+export HOLD_SLACK_MARGIN = 20
+export SKIP_CTS_REPAIR_TIMING = 1

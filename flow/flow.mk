@@ -1,0 +1,55 @@
+# Flow targets, included by the root Makefile
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_WORK = $(FLOW_ROOT)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/greenstone_pf/base
+FLOW_CORES ?= 8
+
+# The platform sets DONT_USE_CELLS after our config is read, so it is given
+# here on make's command line. DFFHQx4 is barred because it has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+.PHONY: synth floorplan place synth-count flow-clean
+
+synth:
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+	QT_QPA_PLATFORM=offscreen PLACE_IMAGE_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb \
+	  PLACE_IMAGE_PNG=$(FLOW_WORK)/3_3_place_gp.png \
+	  openroad -exit -no_init $(FLOW_ROOT)/flow/scripts/place_image.tcl > $(FLOW_WORK)/3_3_place_image.log 2>&1
+	test -s $(FLOW_WORK)/3_3_place_gp.png
+
+# Trial synthesis for the walker count
+SYNTH_COUNT_WALKERS = 3 4 5 6
+SYNTH_COUNT_TABLE = $(FLOW_WORK)/synth_count.txt
+
+synth-count:
+	for walkers in $(SYNTH_COUNT_WALKERS); do \
+	  $(ORFS) FLOW_VARIANT=walkers$$walkers VERILOG_TOP_PARAMS="WALKERS $$walkers" synth || exit 1; \
+	done
+	SYNTH_COUNT_WORK=$(FLOW_WORK) SYNTH_COUNT_WALKERS="$(SYNTH_COUNT_WALKERS)" \
+	  openroad -exit -no_init -threads 1 $(FLOW_ROOT)/flow/scripts/synth_count.tcl > $(SYNTH_COUNT_TABLE).log
+	sed -n '/^walkers/,$$p' $(SYNTH_COUNT_TABLE).log | tee $(SYNTH_COUNT_TABLE)
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports
+
+# Floorplan and scan targets on the placed database
+FLOORPLAN_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+FLOORPLAN_CONFIG ?= $(FLOW_ROOT)/flow/config.mk
+
+.PHONY: check-floorplan
+check-floorplan:
+	FLOORPLAN_ODB=$(FLOORPLAN_ODB) FLOORPLAN_CONFIG=$(FLOORPLAN_CONFIG) \
+	  openroad -exit -no_init -threads 1 $(FLOW_ROOT)/scripts/check_floorplan.tcl

@@ -1,0 +1,46 @@
+# Placement region for the walkers, bank arbiters and return crossbar
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# Centre of the history row, found by master
+set left ""
+set right ""
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "fakeram_256x64" } {
+    set box [$inst getBBox]
+    if { $left == "" || [$box xMin] < $left } { set left [$box xMin] }
+    if { $right == "" || [$box xMax] > $right } { set right [$box xMax] }
+  }
+}
+if { $left == "" } {
+  utl::error FLW 921 "No history bank found for the walker region."
+}
+set centre [expr { ($left + $right) / 2 }]
+set half_width [expr { round($::env(GREENSTONE_REGION_WIDTH) * $dbu / 2) }]
+
+# The region spans the full core height, so it takes in the strip above the
+# banks and the two pin channels in the middle of the row. It is inclusive:
+# hold and repair buffers of other units may still be placed in it.
+set region [odb::dbRegion_create $block walkers]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr { $centre - $half_width }] [$core yMin] [expr { $centre + $half_width }] [$core yMax]
+set group [odb::dbGroup_create $region walkers]
+
+set members 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst isBlock] || [string match {*u_bank/*} $name] } {
+    continue
+  }
+  if { [string match {u_train/g_walker*} $name] || [string match {u_train/u_history/*} $name] } {
+    $group addInst $inst
+    incr members
+  }
+}
+puts [format "Walker region: %d instances in %.1f to %.1f um" $members \
+  [expr { double($centre - $half_width) / $dbu }] [expr { double($centre + $half_width) / $dbu }]]
+if { $members == 0 } {
+  utl::error FLW 922 "The walker region has no members."
+}
