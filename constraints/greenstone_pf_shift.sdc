@@ -23,8 +23,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5 [get_ports {trn_ready pf_valid pf_line_addr[*]}]
-set_load 10 [get_ports {hrdata[*] hreadyout hresp scan_out[*]}]
+set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 

@@ -36,3 +36,12 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # Workload for power
 [power]
 workload = "test=workload"
+
+# Scan ports in functional mode
+# The specification gives them no functional budget, so they take the L2
+# ports' figures, and the flow repairs the chain ends from the same file.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.445]
