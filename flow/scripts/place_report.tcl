@@ -103,6 +103,35 @@ puts $report "\nworst paths by unit (paths, worst slack ps)"
 dict for {key value} $groups {
   puts $report [format "%3d %8.1f  %s" [lindex $value 0] [lindex $value 1] $key]
 }
+
+# Every failing endpoint, counted by unit
+set failing [find_timing_paths -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]
+set units [dict create]
+foreach end $failing {
+  set pins [[$end path] pins]
+  set finish [get_full_name [lindex $pins 0]]
+  set start [get_full_name [lindex $pins end]]
+  foreach pin [lreverse $pins] {
+    set name [get_full_name $pin]
+    if { [string match */CLK $name] || [file dirname $name] == "." } {
+      set start $name
+    }
+    if { [get_property $pin direction] == "output" && [file dirname $name] != "." } {
+      break
+    }
+  }
+  set key "[unit_of $start] -> [unit_of $finish]"
+  set slack [sta::time_sta_ui [$end slack]]
+  if { ![dict exists $units $key] } {
+    dict set units $key [list 0 $slack]
+  }
+  set entry [dict get $units $key]
+  dict set units $key [list [expr { [lindex $entry 0] + 1 }] [expr { min([lindex $entry 1], $slack) }]]
+}
+puts $report "\nfailing endpoints by unit, slow corner (endpoints, worst slack ps)"
+dict for {key value} $units {
+  puts $report [format "%5d %8.1f  %s" [lindex $value 0] [lindex $value 1] $key]
+}
 close $report
 
 set report [open $::env(GREENSTONE_PLACE_REPORT) r]
