@@ -23,27 +23,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_l2", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "hclk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk_l2",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "hclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_l2_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_l2_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": true}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "greenstone_pf_tb",
-    "files": ["model/pf_model.sv", "tb/pf_checker.sv", "tb/greenstone_pf_tb.sv"],
+    "files": [
+      "model/pf_model.sv",
+      "tb/pf_checker.sv",
+      "tb/greenstone_pf_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=chains",
+      "+test=replay",
+      "+test=stale",
+      "+test=ahb",
+      "+test=reset_l2",
+      "+test=reset_ahb",
+      "+test=reset_both +seed=3",
+      "+test=backpressure",
+      "+test=config",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/pf_model.sv",
-  "macros": ["fakeram7_256x32", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/greenstone_pf_func.sdc"]},
-  "goal": {"figure": "bench_train_events_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/greenstone_pf_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_train_events_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
