@@ -1,15 +1,26 @@
 // Delta match of one walker. We keep the newest pair (d1, d2) and the last five
 // deltas, which is all that a match can use: the older pair ends at the delta just
-// arriving, and at most four deltas that followed it are kept for replay.
+// checked, and at most four deltas that followed it are kept for replay. An entry
+// is matched in its check cycle: pair_open says that the delta before it repeated
+// d1, and its address must then equal pair_address, the address before it less d2.
 module pf_delta_match (
     input  logic             clk,
     input  logic             rst,
+    input  logic             start,
 
+    // entry under check, number position+1
+    input  logic             check,
+    input  logic [4:0]       check_position,
+    input  logic [45:0]      line_addr,
+
+    // delta of the entry checked in the cycle before, number position
     input  logic             compare,
     input  logic [4:0]       position,
     input  logic [45:0]      difference,
 
     output logic             matched,
+    output logic             pair_open,
+    output logic             pair_forming,
     output logic [2:0]       count,
     output logic [3:0][15:0] follow
 );
@@ -20,35 +31,57 @@ module pf_delta_match (
     logic [15:0]      newest;
     logic [15:0]      second;
     logic [4:0][15:0] recent;
+    logic [45:0]      pair_address;
     logic             fits;
     logic [15:0]      delta;
 
     assign fits  = (&difference[45:15]) | ~(|difference[45:15]);
     assign delta = fits ? difference[15:0] : FAR;
 
-    // Pair compare
-    assign matched = compare & (position >= 5'd3) & (recent[0] == newest) & (delta == second) & (newest != FAR) & (second != FAR);
+    assign matched = check & pair_open & (line_addr == pair_address);
 
+    // Whether the entry after the one in compare can match, judged on the low
+    // bits alone. It may say yes wrongly, never no.
+    assign pair_forming = (position >= 5'd2) & (difference[15:0] == newest);
+
+    // second holds d1 until d2 is known. A match at entry 3 needs d2 == d1, so
+    // the address it is checked against is the same either way.
     always_ff @(posedge clk) begin
         if (rst) begin
-            newest <= '0;
-            second <= '0;
-            recent <= '0;
-            count  <= '0;
-        end else if (matched) begin
-            count <= (position >= 5'd6) ? 3'd4 : 3'(position - 5'd2);
-        end else if (compare) begin
-            if (position == 5'd1) begin
-                newest <= delta;
+            newest       <= '0;
+            second       <= '0;
+            recent       <= '0;
+            pair_open    <= 1'b0;
+            pair_address <= '0;
+            count        <= '0;
+        end else begin
+            if (start) begin
+                pair_open <= 1'b0;
+            end else if (compare) begin
+                pair_open <= (position >= 5'd2) & (delta == newest) & (newest != FAR) & ((position == 5'd2) | (second != FAR));
             end
-            if (position == 5'd2) begin
-                second <= delta;
+
+            if (check) begin
+                pair_address <= line_addr - {{30{second[15]}}, second};
             end
-            recent <= {recent[3:0], delta};
+
+            if (matched) begin
+                count <= (check_position >= 5'd5) ? 3'd4 : 3'(check_position - 5'd1);
+            end
+
+            if (compare) begin
+                if (position == 5'd1) begin
+                    newest <= delta;
+                end
+                if (position <= 5'd2) begin
+                    second <= delta;
+                end
+                recent <= {recent[3:0], delta};
+            end
         end
     end
 
-    // Follow k+1 is d(n-2-k)
+    // Follow k+1 is d(n-2-k) for a match at entry n
     assign follow = recent[4:1];
 
 endmodule

@@ -1,8 +1,8 @@
-// Recent-prefetch filter of 32 entries with FIFO replacement. The 46-bit
-// compares of a candidate are registered in one cycle and reduced to a hit in
-// the next. A cycle later the candidate is dropped on a hit or a full queue or
-// else pushed, and its entry is written after that. Candidates still in those
-// later stages are compared directly, so each one sees every earlier accept.
+// Recent-prefetch filter of 32 entries with FIFO replacement. A candidate is
+// compared with every entry in the cycle it arrives and is dropped or pushed in the
+// next, and its entry is written a cycle after the push. The two candidates ahead
+// of it, not yet in the entries when it is compared, are compared directly, so
+// each candidate sees every earlier accept.
 module pf_filter (
   input  logic        clk,
   input  logic        rst,
@@ -22,18 +22,13 @@ module pf_filter (
   logic [4:0] write_pointer;
   logic [ENTRIES-1:0] slot_equal;
   logic [ENTRIES-1:0] live;
-  logic [4:0] decide_slot;
   logic hit;
   logic accept;
 
-  logic resolve_valid;
-  logic [45:0] resolve_address;
-  logic [ENTRIES-1:0] resolve_slot_equal;
-  logic resolve_equal_decide;
-  logic resolve_equal_write;
   logic decide_valid;
-  logic decide_hit;
   logic [45:0] decide_address;
+  logic [ENTRIES-1:0] decide_slot_equal;
+  logic decide_equal_previous;
   logic write_valid;
   logic [45:0] write_address;
 
@@ -50,61 +45,41 @@ module pf_filter (
     end
   end
 
-  // The candidates now in resolve and decide move on to decide and write, and
-  // are compared here for use next cycle.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      resolve_valid <= 1'b0;
-      resolve_address <= '0;
-      resolve_slot_equal <= '0;
-      resolve_equal_decide <= 1'b0;
-      resolve_equal_write <= 1'b0;
-    end else begin
-      resolve_valid <= candidate_valid;
-      resolve_address <= candidate_address;
-      resolve_slot_equal <= slot_equal;
-      resolve_equal_decide <= (resolve_address == candidate_address);
-      resolve_equal_write <= (decide_address == candidate_address);
-    end
-  end
-
-  // resolve
-  // The entries replaced by the write in progress and by the candidate being
-  // accepted no longer count.
-  assign accept = decide_valid & ~decide_hit & ~queue_full;
-  assign decide_slot = write_pointer + 5'(write_valid);
-
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      live[i] = entry_valid[i] & resolve_slot_equal[i];
-      if (write_valid && write_pointer == 5'(i)) begin
-        live[i] = 1'b0;
-      end
-      if (accept && decide_slot == 5'(i)) begin
-        live[i] = 1'b0;
-      end
-    end
-  end
-
-  assign hit = (|live) | (write_valid & resolve_equal_write) | (accept & resolve_equal_decide);
-
+  // The candidate now in decide is compared here for use next cycle, when it
+  // will be in the write stage if it was pushed.
   always_ff @(posedge clk) begin
     if (rst) begin
       decide_valid <= 1'b0;
-      decide_hit <= 1'b0;
       decide_address <= '0;
+      decide_slot_equal <= '0;
+      decide_equal_previous <= 1'b0;
     end else begin
-      decide_valid <= resolve_valid;
-      decide_hit <= hit;
-      decide_address <= resolve_address;
+      decide_valid <= candidate_valid;
+      decide_address <= candidate_address;
+      decide_slot_equal <= slot_equal;
+      decide_equal_previous <= (decide_address == candidate_address);
     end
   end
 
   // decide
+  // The entry replaced by the write in progress no longer counts, and the
+  // candidate being written counts in its place.
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      live[i] = entry_valid[i] & decide_slot_equal[i];
+      if (write_valid && write_pointer == 5'(i)) begin
+        live[i] = 1'b0;
+      end
+    end
+  end
+
+  assign hit = (|live) | (write_valid & decide_equal_previous);
+  assign accept = decide_valid & ~hit & ~queue_full;
+
   assign push_valid = accept;
   assign push_address = decide_address;
-  assign filter_hit = decide_valid & decide_hit;
-  assign queue_drop = decide_valid & ~decide_hit & queue_full;
+  assign filter_hit = decide_valid & hit;
+  assign queue_drop = decide_valid & ~hit & queue_full;
 
   // write
   always_ff @(posedge clk) begin

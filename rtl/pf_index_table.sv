@@ -1,8 +1,9 @@
 // The index table maps a PC signature to the newest history slot of that PC. An event
-// reads its set's four ways in an even cycle t, decides hit, liveness and victim over
-// t+1 and t+2, and writes the set in t+3 together with its history insert. The event
-// read in t+2 misses that write in the macros, so it takes the pending write data
-// instead for every way the write touches. After reset a sweep clears all 256 sets.
+// reads its set in an even cycle t, resolves hit, liveness and victim by t+2, when a
+// hit is offered to the walkers, and writes the set in t+3. The event read in t+2
+// takes that pending write for every way it touches. The history insert follows in
+// t+4, so it falls on the even cycles and misses the walkers started from the first
+// offer, which request on odd ones.
 module pf_index_table (
     input  logic        clk,
     input  logic        rst,
@@ -17,16 +18,21 @@ module pf_index_table (
     output logic        sweep_busy,
     output logic        sweep_last,
 
-    // history insert, valid in t+3
+    // history insert, valid in t+4
     output logic [7:0]  insert_bank,
     output logic [7:0]  insert_row,
     output logic [63:0] insert_entry,
 
-    // walk offer, first valid in t+3, data held through t+4
+    // walk offer in t+2
     output logic        offer_valid,
-    output logic [45:0] offer_trigger,
     output logic [10:0] offer_link,
-    output logic [6:0]  offer_epoch
+    output logic [7:0]  offer_bank,
+
+    // the same offer from registers, held through t+4
+    output logic [10:0] held_link,
+    output logic [7:0]  held_bank,
+    output logic [6:0]  held_epoch,
+    output logic [45:0] held_trigger
 );
 
     localparam int WAYS = 4;
@@ -269,9 +275,15 @@ module pf_index_table (
     assign victim_way = (|free_way) ? first_free : oldest_way;
     assign target_way = any_hit ? hit_way : victim_way;
 
-    // Stage 3: table write, history insert and walk offer
+    // Walk offer
+    assign offer_valid = resolve_valid & any_hit & hit_live;
+    assign offer_link  = hit_head;
+    assign offer_bank  = 8'd1 << (hit_head[2:0] ^ hit_head[5:3]);
+
+    // Stage 3: table write and held offer
     logic [10:0] link;
     logic [6:0]  epoch;
+    logic [7:0]  insert_next;
 
     assign link  = (any_hit & hit_live) ? hit_head : resolve_slot;
     assign epoch = resolve_lap[6:0];
@@ -283,34 +295,36 @@ module pf_index_table (
             write_mask    <= '0;
             write_keep    <= '0;
             write_fields  <= '0;
+            insert_next   <= '0;
             insert_bank   <= '0;
             insert_row    <= '0;
             insert_entry  <= '0;
-            offer_valid   <= 1'b0;
-            offer_link    <= '0;
-            offer_epoch   <= '0;
+            held_link     <= '0;
+            held_bank     <= '0;
+            held_epoch    <= '0;
         end else begin
             write_valid   <= resolve_valid;
             write_set     <= resolve_set;
             write_mask    <= resolve_valid ? (target_way | (resolve_valid_way & ~resolve_live)) : '0;
             write_keep    <= resolve_valid ? target_way : '0;
             write_fields  <= {resolve_tag, resolve_slot, resolve_lap};
-            insert_bank   <= '0;
+            insert_next   <= '0;
             if (resolve_valid) begin
-                insert_bank[resolve_slot[2:0] ^ resolve_slot[5:3]] <= 1'b1;
+                insert_next[resolve_slot[2:0] ^ resolve_slot[5:3]] <= 1'b1;
             end
-            offer_valid   <= resolve_valid & any_hit & hit_live;
+            insert_bank   <= insert_next;
 
-            // Held through t+4 for a second offer
+            // Held through t+4, for the second offer and the insert
             if (resolve_valid) begin
                 insert_row   <= resolve_slot[10:3];
                 insert_entry <= {resolve_line_addr, link, epoch};
-                offer_link   <= hit_head;
-                offer_epoch  <= hit_older ? epoch : epoch - 7'd1;
+                held_link    <= hit_head;
+                held_bank    <= offer_bank;
+                held_epoch   <= hit_older ? epoch : epoch - 7'd1;
             end
         end
     end
 
-    assign offer_trigger = insert_entry[63:18];
+    assign held_trigger = insert_entry[63:18];
 
 endmodule

@@ -55,9 +55,10 @@ module pf_issue_queue (
   end
 
   // store
-  // The word is written whenever a push arrives and the queue is not full, so
-  // its enable does not wait for pf_ready. The slot at the write pointer is
-  // free then, and the pointer only moves if the push was not taken by the head.
+  // The slot at the write pointer is free whenever the queue is not full, so it
+  // takes the push address in every such cycle, pushed or not. Its wide write
+  // enable then waits neither for pf_ready nor for the filter's decision, and the
+  // pointer only moves if a push arrived that the head did not take.
   assign write_store = push_valid & ~full & ~load_push;
   assign stored_next = stored + 4'(write_store) - 4'(load_store);
 
@@ -72,7 +73,7 @@ module pf_issue_queue (
         store[i] <= '0;
       end
     end else begin
-      if (push_valid && !full) begin
+      if (!full) begin
         store[write_pointer] <= push_address;
       end
       if (write_store) begin

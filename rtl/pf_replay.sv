@@ -1,8 +1,8 @@
-// Replay of matched walks into prefetch candidates. Waiting walks are taken in
-// rotating walker order into a one-walk buffer, and the walk in replay gives one
-// candidate per cycle by adding its deltas in turn to the previous candidate, up
-// to its degree limit. A walk ends early at the first candidate outside the
-// trigger's 4 KB page, and the buffered walk follows in the next cycle.
+// Replay of matched walks into prefetch candidates. The walk in replay gives one
+// candidate per cycle by adding its deltas in turn to the previous candidate, up to
+// its degree limit, and ends early at the first candidate outside the trigger's 4 KB
+// page. A waiting walk goes straight into replay when replay is free, and otherwise
+// into a one-walk buffer, taking walkers in rotating order.
 module pf_replay #(
   parameter int WALKERS = 4
 ) (
@@ -32,17 +32,25 @@ module pf_replay #(
   logic [2:0] remaining;
   logic [INDEX_BITS-1:0] last;
   logic held_valid;
-  logic [45:0] held_trigger;
+  logic [39:0] held_page;
   logic [3:0][15:0] held_deltas;
   logic [2:0] held_count;
   logic [2:0] held_degree;
+  logic [6:0] held_first;
 
   logic finishing;
+  logic ready;
   logic [WALKERS-1:0] waiting;
   logic [WALKERS-1:0] after_last;
   logic [INDEX_BITS-1:0] choice;
   logic take;
+  logic direct;
   logic load;
+  logic [39:0] load_page;
+  logic [3:0][15:0] load_deltas;
+  logic [2:0] load_count;
+  logic [2:0] load_degree;
+  logic [WALKERS-1:0][6:0] walker_first;
   logic [5:0] first_offset;
   logic first_in_page;
   logic [5:0] next_offset;
@@ -50,8 +58,7 @@ module pf_replay #(
 
   // Each candidate is computed one cycle ahead of its turn (offset and its page
   // check are registers), so the decision to end a walk and load the next one
-  // depends on flops only. The walk buffer keeps the walker mux, with its wide
-  // select fanout, apart from the adder.
+  // depends on flops only.
   function automatic logic [6:0] step(input logic [5:0] base, input logic [15:0] delta);
     logic [6:0] low;
     logic in_page;
@@ -66,7 +73,12 @@ module pf_replay #(
     return {in_page, low[5:0]};
   endfunction
 
-  assign {first_in_page, first_offset} = step(held_trigger[5:0], held_deltas[0]);
+  // The first candidate of each waiting walk is formed ahead of the walker mux
+  for (genvar i = 0; i < WALKERS; i++) begin : g_first
+    assign walker_first[i] = step(walk_trigger[i][5:0], walk_delta[i][0]);
+  end
+
+  assign {first_in_page, first_offset} = held_valid ? held_first : walker_first[choice];
   assign {next_in_page, next_offset} = step(offset, deltas[delta_index]);
 
   assign finishing = active & (~issue_en | ~offset_in_page | (remaining <= 3'd1));
@@ -94,29 +106,41 @@ module pf_replay #(
     end
   end
 
-  assign load = held_valid & (~active | finishing);
-  assign take = (|waiting) & (~held_valid | load);
+  // source of the next walk: the buffer, else the chosen walker directly
+  assign ready = ~active | finishing;
+  assign take = (|waiting) & (~held_valid | ready);
+  assign direct = take & ~held_valid & ready;
+  assign load = (held_valid & ready) | direct;
+
+  assign load_page = held_valid ? held_page : walk_trigger[choice][45:6];
+  assign load_deltas = held_valid ? held_deltas : walk_delta[choice];
+  assign load_count = held_valid ? held_count : walk_count[choice];
+  assign load_degree = held_valid ? held_degree : walk_degree[choice];
 
   // walk buffer
   always_ff @(posedge clk) begin
     if (rst) begin
       held_valid <= 1'b0;
-      held_trigger <= '0;
+      held_page <= '0;
       held_deltas <= '0;
       held_count <= '0;
       held_degree <= '0;
+      held_first <= '0;
       last <= INDEX_BITS'(WALKERS - 1);
       walk_take <= '0;
     end else begin
       walk_take <= '0;
       if (take) begin
+        last <= choice;
+        walk_take[choice] <= 1'b1;
+      end
+      if (take && !direct) begin
         held_valid <= 1'b1;
-        held_trigger <= walk_trigger[choice];
+        held_page <= walk_trigger[choice][45:6];
         held_deltas <= walk_delta[choice];
         held_count <= walk_count[choice];
         held_degree <= walk_degree[choice];
-        last <= choice;
-        walk_take[choice] <= 1'b1;
+        held_first <= walker_first[choice];
       end else if (load) begin
         held_valid <= 1'b0;
       end
@@ -137,13 +161,13 @@ module pf_replay #(
     end else begin
       if (load) begin
         active <= 1'b1;
-        page <= held_trigger[45:6];
+        page <= load_page;
         offset <= first_offset;
         offset_in_page <= first_in_page;
-        deltas <= held_deltas;
-        delta_count <= held_count;
-        delta_index <= (held_count > 3'd1) ? 2'd1 : 2'd0;
-        remaining <= held_degree;
+        deltas <= load_deltas;
+        delta_count <= load_count;
+        delta_index <= (load_count > 3'd1) ? 2'd1 : 2'd0;
+        remaining <= load_degree;
       end else if (finishing) begin
         active <= 1'b0;
       end else if (active) begin

@@ -1,7 +1,8 @@
 // Training core: intake, index table, history ring and walkers. Events leave the
 // intake on even cycles, look up their PC in the index table and are inserted into
-// the history ring three cycles later. An event whose PC has a live head is offered
-// to the walkers for two cycles, and the lowest-numbered free walker follows its chain.
+// the history ring four cycles later. An event whose PC has a live head is offered
+// to the walkers in the cycle its lookup resolves and in the next, and the
+// lowest-numbered free walker follows its chain.
 module pf_train #(
     parameter int WALKERS = 4
 ) (
@@ -66,9 +67,12 @@ module pf_train #(
     logic [7:0]  insert_row;
     logic [63:0] insert_entry;
     logic        offer_valid;
-    logic [45:0] offer_trigger;
     logic [10:0] offer_link;
-    logic [6:0]  offer_epoch;
+    logic [7:0]  offer_bank;
+    logic [10:0] held_link;
+    logic [7:0]  held_bank;
+    logic [6:0]  held_epoch;
+    logic [45:0] held_trigger;
 
     pf_index_table u_index (
         .clk            (clk),
@@ -84,21 +88,30 @@ module pf_train #(
         .insert_row     (insert_row),
         .insert_entry   (insert_entry),
         .offer_valid    (offer_valid),
-        .offer_trigger  (offer_trigger),
         .offer_link     (offer_link),
-        .offer_epoch    (offer_epoch)
+        .offer_bank     (offer_bank),
+        .held_link      (held_link),
+        .held_bank      (held_bank),
+        .held_epoch     (held_epoch),
+        .held_trigger   (held_trigger)
     );
 
-    // Walk offer, held one more cycle for a walker freed in the off cycle
+    // Walk offer, held one more cycle for a walker freed in the off cycle. Lookups
+    // resolve at most every other cycle, so a held offer never meets a new one.
     logic               offer_held;
     logic               offer_open;
     logic               walk_start;
     logic [WALKERS-1:0] walker_free;
+    logic [WALKERS-1:0] walker_idle;
     logic [WALKERS-1:0] take;
+    logic [10:0]        start_link;
+    logic [7:0]         start_bank;
 
     assign offer_open = (offer_valid | offer_held) & walk_en;
     assign take       = offer_open ? (walker_free & (~walker_free + 1'b1)) : '0;
     assign walk_start = |take;
+    assign start_link = offer_valid ? offer_link : held_link;
+    assign start_bank = offer_valid ? offer_bank : held_bank;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -142,12 +155,14 @@ module pf_train #(
             .clk           (clk),
             .rst           (rst),
             .take          (take[w]),
-            .start_trigger (offer_trigger),
-            .start_link    (offer_link),
-            .start_epoch   (offer_epoch),
+            .start_link    (start_link),
+            .start_bank    (start_bank),
+            .start_epoch   (held_epoch),
+            .start_trigger (held_trigger),
             .depth_limit   (depth_limit),
             .degree_limit  (degree_limit),
             .free          (walker_free[w]),
+            .idle          (walker_idle[w]),
             .request       (request[w]),
             .request_link  (request_link[w]),
             .request_bank  (request_bank[w]),
@@ -166,7 +181,7 @@ module pf_train #(
         );
     end
 
-    assign walker_busy = ~(&walker_free);
+    assign walker_busy = ~(&walker_idle);
 
     // Per-cycle counts, registered so that the counters see them from flops
     logic [3:0] link_total;

@@ -1,21 +1,22 @@
 // A walker follows one event's chain back through the history ring, one link every
-// two cycles, and feeds the delta of each accepted entry to its delta match. The next
-// request leaves in the same cycle in which the entry that supplied its link is
-// checked, so a step issued past a stale or null entry is dropped when its data comes
-// back. A matched walk is held for replay until it is taken; any other end frees the
-// walker in the next cycle.
+// two cycles, and matches each returned entry in the cycle after its return, while the
+// next request already goes out unless that entry may complete a match. The take loads the first link and the start state
+// follows a cycle later from the held offer. When the last read that the depth allows
+// cannot match, the walker takes its next walk while that read is still out.
 module pf_walker (
     input  logic             clk,
     input  logic             rst,
 
     // start
     input  logic             take,
-    input  logic [45:0]      start_trigger,
     input  logic [10:0]      start_link,
+    input  logic [7:0]       start_bank,
     input  logic [6:0]       start_epoch,
+    input  logic [45:0]      start_trigger,
     input  logic [4:0]       depth_limit,
     input  logic [2:0]       degree_limit,
     output logic             free,
+    output logic             idle,
 
     // history
     output logic             request,
@@ -40,11 +41,12 @@ module pf_walker (
 );
 
     logic        busy;
+    logic        begin_walk;
     logic        request_pending;
     logic        read_pending;
     logic        check_pending;
     logic        compare_pending;
-    logic        last_link;
+    logic        request_deferred;
 
     logic [45:0] entry_line_addr;
     logic [10:0] entry_link;
@@ -55,41 +57,41 @@ module pf_walker (
     logic [45:0] previous_line_addr;
     logic [45:0] difference;
     logic [4:0]  links;
-    logic [4:0]  depth;
+    logic [4:0]  depth_last;
 
     // Bank of a link, decoded on the way in to keep it off the request path
     function automatic logic [7:0] bank_of(input logic [5:0] link);
         bank_of = 8'd1 << (link[2:0] ^ link[5:3]);
     endfunction
 
-    // Entry check, one cycle after the data returns
+    // Entry check and match, one cycle after the data returns. In the cycle after a
+    // take the entry under check, if any, is the last one of the previous walk, so it
+    // is only counted.
     logic stale;
     logic null_link;
-    logic accepted;
     logic final_link;
+    logic accepted;
+    logic matched;
+    logic pair_open;
+    logic pair_forming;
+    logic stop;
 
     assign stale      = entry_epoch != expected_epoch;
     assign null_link  = entry_link == current_index;
-    assign accepted   = check_pending & ~stale;
-    assign final_link = (links + 5'd1) == depth;
-
-    // Pair compare, one cycle after the check
-    logic matched;
-    logic finish;
-    logic stop;
-
-    assign finish = compare_pending & (matched | last_link);
-    assign stop   = (check_pending & (stale | null_link)) | finish;
+    assign final_link = links == depth_last;
+    assign accepted   = check_pending & ~stale & ~begin_walk;
+    assign stop       = check_pending & ~begin_walk & (stale | null_link | final_link | matched);
 
     always_ff @(posedge clk) begin
         if (rst) begin
             busy               <= 1'b0;
+            begin_walk         <= 1'b0;
             walk_done          <= 1'b0;
             request_pending    <= 1'b0;
             read_pending       <= 1'b0;
             check_pending      <= 1'b0;
             compare_pending    <= 1'b0;
-            last_link          <= 1'b0;
+            request_deferred   <= 1'b0;
             entry_line_addr    <= '0;
             entry_link         <= '0;
             entry_bank         <= '0;
@@ -99,38 +101,26 @@ module pf_walker (
             previous_line_addr <= '0;
             difference         <= '0;
             links              <= '0;
-            depth              <= '0;
+            depth_last         <= '0;
             walk_trigger       <= '0;
             walk_degree        <= '0;
-        end else if (take) begin
-            busy               <= 1'b1;
-            request_pending    <= 1'b1;
-            read_pending       <= 1'b0;
-            check_pending      <= 1'b0;
-            compare_pending    <= 1'b0;
-            last_link          <= 1'b0;
-            entry_link         <= start_link;
-            entry_bank         <= bank_of(start_link[5:0]);
-            current_index      <= start_link;
-            expected_epoch     <= start_epoch;
-            previous_line_addr <= start_trigger;
-            links              <= '0;
-            depth              <= depth_limit;
-            walk_trigger       <= start_trigger;
-            walk_degree        <= degree_limit;
         end else begin
-            busy            <= busy & ~(check_pending & stale) & ~finish;
-            walk_done       <= (walk_done & ~walk_take) | (finish & matched);
-            request_pending <= (request_pending & ~grant & ~stop) | (read_pending & ~stop & ~final_link);
-            read_pending    <= grant & ~stop;
-            check_pending   <= read_pending & ~stop;
-            compare_pending <= accepted;
-            last_link       <= last_link | (accepted & (null_link | final_link));
+            begin_walk       <= take;
+            busy             <= take | (busy & ~stop);
+            walk_done        <= (walk_done & ~walk_take) | (accepted & matched);
+            request_pending  <= take | (request_pending & ~grant & ~stop) | (read_pending & ~final_link & ~pair_forming & ~stop) | (request_deferred & ~stop);
+            request_deferred <= read_pending & ~final_link & pair_forming & ~stop;
+            read_pending     <= grant & ~stop;
+            check_pending    <= read_pending & ~stop;
+            compare_pending  <= accepted & ~stop;
 
-            // Return: only the link has to hold between returns
+            // Return
             entry_line_addr <= read_entry[63:18];
             entry_epoch     <= read_entry[6:0];
-            if (read_pending) begin
+            if (take) begin
+                entry_link <= start_link;
+                entry_bank <= start_bank;
+            end else if (read_pending) begin
                 entry_link <= read_entry[17:7];
                 entry_bank <= bank_of(read_entry[12:7]);
             end
@@ -143,29 +133,52 @@ module pf_walker (
                 current_index      <= entry_link;
                 expected_epoch     <= (entry_link < current_index) ? entry_epoch : entry_epoch - 7'd1;
             end
+
+            // Start: limits and first link with the take, the rest from the held offer
+            if (take) begin
+                links         <= '0;
+                depth_last    <= depth_limit - 5'd1;
+                walk_degree   <= degree_limit;
+                current_index <= start_link;
+            end
+            if (begin_walk) begin
+                expected_epoch     <= start_epoch;
+                previous_line_addr <= start_trigger;
+                walk_trigger       <= start_trigger;
+            end
         end
     end
 
     pf_delta_match u_match (
-        .clk       (clk),
-        .rst       (rst),
-        .compare   (compare_pending),
-        .position  (links),
-        .difference(difference),
-        .matched   (matched),
-        .count     (walk_count),
-        .follow    (walk_delta)
+        .clk           (clk),
+        .rst           (rst),
+        .start         (begin_walk),
+        .check         (accepted),
+        .check_position(links),
+        .line_addr     (entry_line_addr),
+        .compare       (compare_pending),
+        .position      (links),
+        .difference    (difference),
+        .matched       (matched),
+        .pair_open     (pair_open),
+        .pair_forming  (pair_forming),
+        .count         (walk_count),
+        .follow        (walk_delta)
     );
 
-    assign free         = ~busy & ~walk_done;
+    // The last read of a walk that cannot match leaves the walker free, from
+    // its return if the delta before it already rules a match out.
+    assign idle = ~busy & ~walk_done;
+    assign free = idle | (read_pending & final_link & ~pair_forming) | (check_pending & final_link & ~pair_open & ~begin_walk);
+
     assign request      = request_pending;
     assign request_link = entry_link;
     assign request_bank = entry_bank;
 
     // A request dropped in this cycle is not a conflict
-    assign link_event     = accepted;
+    assign link_event     = check_pending & ~stale;
     assign stale_event    = check_pending & stale;
-    assign match_event    = compare_pending & matched;
+    assign match_event    = accepted & matched;
     assign conflict_event = request_pending & ~grant & ~stop;
 
 endmodule

@@ -1,4 +1,4 @@
-# Placement region for the walkers, bank arbiters and return crossbar
+# Placement region for the walkers, bank arbiters, return crossbar and replay
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -34,7 +34,10 @@ foreach inst [$block getInsts] {
   if { [$inst isBlock] || [string match {*u_bank/*} $name] } {
     continue
   }
-  if { [string match {u_train/g_walker*} $name] || [string match {u_train/u_history/*} $name] } {
+  # Replay selects among the walkers' held results, so it sits with them and
+  # only its registered candidate crosses to the filter at the east end.
+  if { [string match {u_train/g_walker*} $name] || [string match {u_train/u_history/*} $name]
+       || [string match {u_replay/*} $name] } {
     $group addInst $inst
     incr members
   }
