@@ -142,8 +142,10 @@ Eight consecutive entries use eight different banks, and chains with a fixed
 stride through the ring do not stay in step on one bank.
 
 The event's entry ``{line_addr, link, L[6:0]}`` is written at slot ``s`` in
-cycle *t+3*, the same cycle as its index write. The insert takes the bank ahead
-of every walker in that cycle.
+cycle *t+4*, one cycle after its index write, so inserts fall on even cycles.
+The insert takes the bank ahead of every walker in that cycle. Walkers started
+from a hit's first offer request on odd cycles, which keeps their first
+requests clear of the inserts.
 
 After ``rst_l2_n`` the index sweep writes all 256 sets invalid, one set per
 cycle, in 256 cycles, while ``trn_ready`` stays low. The history ring is not
@@ -155,8 +157,9 @@ Walkers
 
 An event whose lookup hit a live head starts a walk when training and walking
 are enabled and a walker is free. The hit is offered in the cycle in which the
-lookup resolves and in the next, so that a walker freed in the off cycle can
-still take it. The lowest-numbered free walker takes it. If no walker is free in
+lookup resolves (*t+2*) and in the next, so that a walker freed in the off
+cycle can still take it. The walker sends its first request in the cycle after
+the take. The lowest-numbered free walker takes it. If no walker is free in
 either cycle, the event trains unwalked. A walker samples the depth and degree
 limits when it starts, so a limit written during a walk applies to later walks
 only.
@@ -169,7 +172,9 @@ next link, and the expected epoch. It then repeats a link step:
 2. The entry's data returns to the walker's register at the end of the next
    cycle.
 
-A step therefore takes two cycles without bank conflicts; a request that is not
+A step therefore takes two cycles without bank conflicts. When a returned
+entry could complete a match, the next request waits one cycle for the check,
+so that step takes three cycles. A request that is not
 granted is presented again in the next cycle, and each such cycle counts one
 bank conflict. The expected epoch for target ``j`` reached from the entry at
 index ``c`` with epoch ``ec`` is ``ec`` when ``j < c`` and ``ec - 1`` (modulo
@@ -186,8 +191,12 @@ link). The walk ends at the first of:
 * a null link: the returned link equals the entry's own index.
 
 Each returned entry that is not stale counts one link. A walker that ends
-without a match is free in the next cycle. A matched walker holds its result
-until replay takes it, and is then free.
+without a match is free in the next cycle. When the read in flight is the last
+that the depth limit allows and cannot complete a match, the walker is free
+while that read returns, so a full-depth walk occupies it for exactly 32
+cycles. A matched walker holds its result until replay takes it, and is then
+free. A walker may read one entry past a stale or null end; that read is
+discarded and counts nothing.
 
 Delta match
 ~~~~~~~~~~~
@@ -258,6 +267,7 @@ history reads per cycle, four walkers      2                       no bank confl
 full-depth walks per cycle, four walkers   1/8                     depth 16, no conflicts
 prefetches per cycle from replay           1                       while a matched walk is waiting
 bank busy share, four walkers              about 31%               two reads and half an insert a cycle
+accepted event to its fourth prefetch      at most 18 cycles       +1 stream, match at the third link
 =========================================  ======================  =====================================
 
 The workload run measures the first figure over a window of 2,000 cycles that
