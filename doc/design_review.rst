@@ -6,9 +6,9 @@ in it, working concrete cases through it. Every finding below was shown with a
 failing case, and the specification now carries each fix. A second review of
 the plan added R2-1 and R2-2.
 
-Bench tests are named by their run (``test=replay``). Flow runs are named by
-stage. No bench test and no flow run has been done yet, so every status below
-is still open.
+Bench tests are named by their run (``test=replay``), and flow runs by their
+record in runs/. Every bench run named below passes on the RTL of commit
+ba25c9d. The clock tree, routing, power and IR runs have not been done yet.
 
 Findings
 --------
@@ -32,7 +32,7 @@ Findings
        waiting walks in rotating order.
      - ``test=replay``: four walks ending within four cycles, each with four
        in-page deltas, give sixteen prefetches
-     - test not yet run
+     - passes
    * - DR-2
      - A few PCs recurring in a fixed order stride through the ring in step.
        The walkers then ask for one bank in the same cycle, and a walk takes 34
@@ -43,7 +43,8 @@ Findings
      - ``test=chains``: conflict-free chains give one full-depth walk every
        eight cycles. ``test=workload`` prints walks and history reads per
        kilocycle.
-     - test not yet run
+     - passes; the first RTL gave 111 walks per kilocycle with four walkers
+       and now gives 125.0
    * - DR-3
      - A +1 stream matched the nearest older pair, which has one delta after
        it, so replay sent one prefetch whatever the degree. The walk also ran on
@@ -51,9 +52,10 @@ Findings
      - medium
      - The first match ends the walk. Replay repeats the following deltas in
        order up to the degree limit.
-     - ``test=chains``: a +1 stream with a miss every 20 cycles gets four
+     - ``test=replay``: a +1 stream with a miss every 20 cycles gets four
        prefetches, all before its next miss
-     - test not yet run
+     - passes; the first RTL failed it (fourth prefetch 21 cycles after the
+       miss) and now gives it after 17 or 18
    * - DR-4
      - A head overwritten one lap earlier was still stored as a link. Its slot
        had been rewritten in the next lap, so the epoch check passed and the
@@ -64,7 +66,7 @@ Findings
        dead ways that its read found.
      - ``test=stale``: a PC dormant for more than one lap, then two misses,
        starts no walk into another PC's entries
-     - test not yet run
+     - passes
    * - DR-5
      - With ``hresetn`` through a two-flop synchronizer, the bridge stayed in
        reset for two hclk cycles after the bus left it. A write in the first
@@ -76,7 +78,7 @@ Findings
        synchronized. ``hreadyout`` is high in reset.
      - ``test=reset_ahb``: a write and a read in the first cycle after
        ``hresetn`` both complete correctly
-     - test not yet run
+     - passes
    * - DR-6
      - A read acknowledged as ``rst_l2_n`` asserted returned OKAY with data 0,
        because the held read data had a reset. A write seen by clk_l2 as
@@ -87,7 +89,7 @@ Findings
        state bits reset.
      - ``test=reset_ahb``: each reset asserted in each cycle of an AHB read and
        of a write gives the specified outcome
-     - test not yet run
+     - passes
    * - DR-7
      - A repeated clock spine with a tap every 50 um over 376 um put about
        240 ps between the end taps at SS, far over the 80 ps skew limit and
@@ -138,7 +140,7 @@ Findings
        domain and holds ``trn_ready`` and ``pf_valid`` low through registers.
      - ``test=reset_l2``: ``rst_l2_n`` asserted at many offsets within the
        cycle, and the ports change only just after clock edges
-     - test not yet run
+     - passes
    * - L-1
      - At real SS delays the link step needs about 700 ps a half, with a
        160 um worst wire and the whole skew taken against it.
@@ -146,7 +148,8 @@ Findings
      - None needed, because it still fits in 1,111 ps. The link-step budget
        in the specification carries these figures.
      - placement run, timing of the link-step paths
-     - planned with the placement run
+     - holds at placement (run place_w4: bank address +364 ps, walker
+       registers +179 ps); not yet checked after routing
    * - L-2
      - The SRAM views ask for 50 ps of hold at every corner, more than a flop's
        clock-to-Q at FF.
@@ -175,7 +178,7 @@ Findings
      - The core is sized from scan-flop cell area and the LEF macro area
        (7,022 um2).
      - placement run, utilization
-     - planned with the placement run
+     - 52.8% at global placement (run place_w6)
    * - L-6
      - The 12-bit index epoch repeats after 4,096 laps (about 18.6 ms at the
        full rate), so a set untouched that long can follow another PC's chain.
@@ -183,28 +186,28 @@ Findings
      - Dead ways are invalidated on lookup. The rest costs only useless
        prefetches and is listed as a known limitation.
      - ``test=stale`` (dead-way invalidation)
-     - accepted as a limitation, test not yet run
+     - accepted as a limitation, test passes
    * - L-7
      - The kit's fakeram models OR a write into the old word.
      - low
      - The project's simulations use a corrected model under each macro's
        name.
      - every bench run, ``test=stale`` in particular
-     - test not yet run
+     - passes
    * - L-8
      - A gated register would miss its synchronous reset while its clock is
        off.
      - low
      - Clock-gate enables include the synchronous reset.
      - ``test=reset_l2``
-     - test not yet run
+     - passes
    * - L-9
      - A handshake could complete while the logic behind the port is in reset.
      - low
      - The synchronized reset holds ``trn_ready`` and ``pf_valid`` low (now
        through registers, see R2-2).
      - ``test=reset_l2``, ``test=reset_both``
-     - test not yet run
+     - passes
    * - L-10
      - Byte and halfword accesses, and out-of-range depth or degree values,
        had no defined outcome.
@@ -212,21 +215,21 @@ Findings
      - Word accesses only, others get ERROR. Depth and degree are clamped on
        write.
      - ``test=ahb``
-     - test not yet run
+     - passes
    * - L-11
      - A throughput window that starts at an arbitrary cycle can be cut by the
        two-cycle dispatch alignment.
      - low
      - The window starts at an accepted event after the index sweep.
      - ``test=workload``
-     - test not yet run
+     - passes
    * - L-12
      - A candidate dropped by a full queue would still block its address in
        the filter.
      - low
      - A candidate enters the filter only when the issue queue accepts it.
      - ``test=backpressure``
-     - test not yet run
+     - passes
    * - L-13
      - At depth 16 four walkers feed replay at most half a prefetch a cycle,
        so random-address PCs alone never load the prefetch port.
@@ -234,4 +237,4 @@ Findings
      - The power virus mixes random-address PCs with repeating-delta PCs and
        reports each rate.
      - ``test=workload``
-     - test not yet run
+     - passes
