@@ -60,17 +60,19 @@ set_output_delay {*}$ahb_clock -max 445 [get_ports {scan_out[15]}]
 set_output_delay {*}$ahb_clock -min 0 [get_ports {scan_out[15]}]
 
 # scan_en
-set_input_delay {*}$l2_clock -max 500 [get_ports scan_en]
-set_input_delay {*}$l2_clock -min 0 [get_ports scan_en]
 if {[info exists ::env(SIGNOFF_MODE)]} {
   # Sign-off times this mode with scan off, as the tester holds it.
+  set_input_delay {*}$l2_clock -max 500 [get_ports scan_en]
+  set_input_delay {*}$l2_clock -min 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_en]
 } else {
   # The flow leaves scan_en free so that it also repairs hold on the shift
-  # paths. scan_en reaches scan flops of both clocks but is steady while
-  # either captures, so the two cross-clock pairings through it are false.
-  set_input_delay {*}$ahb_clock -max 500 -add_delay [get_ports scan_en]
-  set_input_delay {*}$ahb_clock -min 0 -add_delay [get_ports scan_en]
+  # paths. scan_en is static while either clock captures and is switched with
+  # time to spare, so it gets no outside delay, which keeps its 6,000-load
+  # tree from setting the functional clock. The two cross-clock pairings
+  # through it are false for the same reason.
+  set_input_delay {*}$l2_clock 0 [get_ports scan_en]
+  set_input_delay {*}$ahb_clock 0 -add_delay [get_ports scan_en]
   set_false_path -from [get_clocks clk_l2] -through [get_ports scan_en] -to [get_clocks hclk]
   set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk_l2]
 }
