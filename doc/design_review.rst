@@ -148,8 +148,9 @@ Findings
      - None needed, because it still fits in 1,111 ps. The link-step budget
        in the specification carries these figures.
      - placement run, timing of the link-step paths
-     - holds at placement (run place_w4: bank address +364 ps, walker
-       registers +179 ps); not yet checked after routing
+     - held at placement in run place_w4 (bank address +364 ps, walker
+       registers +179 ps); in run place_w6s the walker-to-bank paths miss by
+       up to 146 ps, so open
    * - L-2
      - The SRAM views ask for 50 ps of hold at every corner, more than a flop's
        clock-to-Q at FF.

@@ -280,7 +280,8 @@ module greenstone_pf_tb;
 
   function automatic void accept_event(logic [45:0] line, logic [15:0] pc, longint edge_number);
     pf_walk walk;
-    pf_walk alternative;
+    pf_walk variant;
+    pf_walk variants [$];
     events_total++;
     if (dr3_strict && scoreboard.required_pending() > 0) begin
       if (dr3_late == 0)
@@ -291,16 +292,21 @@ module greenstone_pf_tb;
     walk = model.train(line, pc);
     if (trace)
       $display("%0d event %s", edge_number, walk.describe());
-    alternative = null;
-    if (alt_active && walk.trained && walk.live_link) begin
-      // walk_en acts at the walk's start and issue_en at replay, so a walk can
-      // see the old value of one and the new value of the other
-      alternative = new walk;
-      alternative.walk_enabled = alt_walk_en | model.walk_en;
-      alternative.issue_enabled = alt_issue_en | model.issue_en;
-      model.walk(alternative, alt_depth, alt_degree);
-    end
-    scoreboard.on_event(walk, exact_mode, (presented_group != 0) ? presented_group : event_group, alternative);
+    // walk_en acts at the walk's start and issue_en at replay, so a walk can
+    // see the old value of one and the new value of the other, and likewise
+    // for the limits: every mix is a possible outcome
+    if (alt_active && walk.trained && walk.live_link)
+      for (int mix = 1; mix < 16; mix++) begin
+        if ((mix[0] && alt_walk_en == model.walk_en) || (mix[1] && alt_issue_en == model.issue_en) ||
+            (mix[2] && alt_depth == model.depth) || (mix[3] && alt_degree == model.degree))
+          continue;
+        variant = new walk;
+        variant.walk_enabled = mix[0] ? alt_walk_en : model.walk_en;
+        variant.issue_enabled = mix[1] ? alt_issue_en : model.issue_en;
+        model.walk(variant, mix[2] ? alt_depth : model.depth, mix[3] ? alt_degree : model.degree);
+        variants.push_back(variant);
+      end
+    scoreboard.on_event(walk, exact_mode, (presented_group != 0) ? presented_group : event_group, variants);
     if (window_armed && !window_active) begin
       window_active = 1;
       window_last_edge = edge_number + 1999;
@@ -1301,6 +1307,11 @@ module greenstone_pf_tb;
     longint walks, reads, conflicts;
     logic [31:0] status;
     int depths [6] = '{1, 2, 3, 8, 15, 16};
+    logic [15:0] pcs [$];
+    logic [45:0] triggers [$];
+    logic [45:0] lines [$];
+    int group;
+    longint burst_start;
 
     exact_mode = 1;
     pf_mode = PF_HIGH;
@@ -1430,6 +1441,53 @@ module greenstone_pf_tb;
       fail($sformatf("%0d walks in %0d cycles without conflicts, expected one every %0d cycles",
                      walks, window, 32 / walkers));
     check_counters("chain rate");
+
+    // one long matched walk on every walker at once, so the last walker must
+    // match as well
+    exact_mode = 1;
+    reg_write(REG_CTRL, 32'h5);
+    pcs.delete();
+    triggers.delete();
+    for (int k = 0; k < walkers; k++) begin
+      pcs.push_back(16'($urandom));
+      history_lines(random_page() + 39, '{1, 2, 3, 4, 5, 6, 7, 1, 2}, lines);
+      triggers.push_back(lines[$]);
+      send_lines(lines[0:$-1], pcs[k], 2);
+    end
+    settle(40);
+    reg_write(REG_CTRL, 32'h7);
+    clear_counters();
+    group = scoreboard.new_group();
+    foreach (pcs[k])
+      send(triggers[k], pcs[k], (k == 0) ? SPACING : 0, group);
+    drained("every walker matched");
+    check_counters("every walker matched");
+
+    // The same with the match on the depth limit, and more events of those PCs
+    // right behind, which walk if a walker is free. A walker that holds a
+    // match must not be taken by them. Only the burst is exact.
+    reg_write(REG_DEPTH, 32'd9);
+    reg_write(REG_CTRL, 32'h5);
+    triggers.delete();
+    foreach (pcs[k]) begin
+      history_lines(random_page() + 39, '{1, 2, 3, 4, 5, 6, 7, 1, 2}, lines);
+      triggers.push_back(lines[$]);
+      send_lines(lines[0:$-1], pcs[k], 2);
+    end
+    settle(40);
+    reg_write(REG_CTRL, 32'h7);
+    burst_start = events_total;
+    group = scoreboard.new_group();
+    foreach (pcs[k])
+      send(triggers[k], pcs[k], (k == 0) ? SPACING : 0, group);
+    for (int i = 0; i < 40; i++)
+      send(random_line(), pcs[i % walkers], 0);
+    while (events_total < burst_start + walkers)
+      @(posedge clk_l2);
+    exact_mode = 0;
+    drained("matches on the depth limit");
+    check_counters("matches on the depth limit");
+    reg_write(REG_DEPTH, 32'd16);
   endtask
 
   // Replay: DR-3 stride stream, DR-1 four walks at once, degree, pages, filter
@@ -1754,14 +1812,19 @@ module greenstone_pf_tb;
     reg_write(REG_CTRL, 32'hFFFF_FFF9);
     read_expect(REG_CTRL, 32'h1);
     reg_write(REG_CTRL, 32'h7);
+    // each write must leave the other limit alone
     foreach (depth_values[i]) begin
       reg_write(REG_DEPTH, depth_values[i]);
       read_expect(REG_DEPTH, 32'(pf_model::clamp_depth(depth_values[i])));
+      read_expect(REG_DEGREE, 32'd4);
     end
+    reg_write(REG_DEPTH, 32'd3);
     foreach (degree_values[i]) begin
       reg_write(REG_DEGREE, degree_values[i]);
       read_expect(REG_DEGREE, 32'(pf_model::clamp_degree(degree_values[i])));
+      read_expect(REG_DEPTH, 32'd3);
     end
+    reg_write(REG_DEPTH, 32'd16);
 
     // read-only registers
     reg_write(REG_STATUS, 32'hFFFF_FFFF);
@@ -1969,6 +2032,14 @@ module greenstone_pf_tb;
       reg_read(REG_STATUS, data);
       if (sweep_pending && data[0] !== 1'b1)
         fail($sformatf("STATUS reads %h during the index sweep, expected bit 0 set", data));
+
+      // nothing can count before the sweep ends, so every counter reads zero
+      for (int index = 0; index < COUNTERS && sweep_pending; index++) begin
+        ahb_one(0, REG_COUNTERS + 12'(4 * index), 32'd0, 3'd2, transfer);
+        if (sweep_pending && !transfer.error && transfer.rdata !== 32'd0)
+          fail($sformatf("cycle %0d: %s reads %0d during the index sweep after rst_l2_n", transfer.done_cycle,
+                         counter_name(index), transfer.rdata));
+      end
       wait_sweep();
       stop_producer();
       settle(100);
@@ -2309,6 +2380,7 @@ module greenstone_pf_tb;
     longint deltas [$];
     longint count_before;
     logic [45:0] trigger;
+    logic [31:0] enables [5] = '{32'h1, 32'h7, 32'h3, 32'h5, 32'h7};
 
     exact_mode = 1;
     pf_mode = PF_HIGH;
@@ -2327,6 +2399,19 @@ module greenstone_pf_tb;
     send(lines[2] + 4, pc, SPACING);
     drained("train disabled");
     check_counters("train disabled");
+
+    // a PC seen only with train_en low has no head, so its next event walks nowhere
+    pc = 16'($urandom);
+    forward_lines(random_page() + 4, '{1}, 4, lines);
+    reg_write(REG_CTRL, 32'h6);
+    send_lines(lines[0:2], pc, SPACING);
+    settle(60);
+    reg_write(REG_CTRL, 32'h7);
+    clear_counters();
+    send(lines[3], pc, SPACING);
+    drained("untrained PC");
+    check_counters("untrained PC");
+    pc = 16'($urandom);
 
     // walk_en low: trained, not walked
     reg_write(REG_CTRL, 32'h5);
@@ -2411,6 +2496,19 @@ module greenstone_pf_tb;
       push_dense_event(SPACING);
     drained("after live configuration");
     check_counters("after live configuration");
+
+    // walk_en and issue_en flipped together under spaced traffic. Walks around
+    // each write may mix old and new values, the rest stay exact.
+    clear_counters();
+    make_pools(0, 4, 2, 2);
+    for (int i = 0; i < 60; i++)
+      push_dense_event(SPACING);
+    foreach (enables[i]) begin
+      reg_write_live(REG_CTRL, enables[i]);
+      wait_l2($urandom_range(100, 300));
+    end
+    drained("enables flipped together");
+    check_counters("enables flipped together");
   endtask
 
   // random phases of spaced and dense traffic, writes, port stalls and resets
@@ -2558,6 +2656,9 @@ module greenstone_pf_tb;
     if (scoreboard.ambiguous_groups > 0)
       $display("note: %0d walk groups checked as properties, their filter outcome depending on replay order",
                scoreboard.ambiguous_groups);
+    if (scoreboard.ambiguous_walks > 0)
+      $display("note: %0d exact-mode walks around live register writes checked against every mix of old and new values",
+               scoreboard.ambiguous_walks);
     $display("FIGURE cycles %0d", cycle);
     if (scoreboard.errors == 0) begin
       $display("BENCH PASS");

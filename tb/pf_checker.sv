@@ -22,6 +22,10 @@
 //   model-derived counters stay within their upper bounds.
 // * A walk that can meet the insert overwriting one of its entries may end
 //   stale there instead, so its prefetches are optional and its counts bounded.
+// * A walk that starts around a live register write may see the old or the
+//   new value of each limit and enable, in any mix. In exact mode only the
+//   counters on which those outcomes disagree become a range, and the walk's
+//   prefetches become optional.
 package pf_checker_pkg;
   import pf_model_pkg::*;
 
@@ -52,19 +56,22 @@ package pf_checker_pkg;
     int open_group;
     int open_age;
     int ambiguous_groups;
+    int ambiguous_walks;
     // pf_ready held high: replay adds at most one candidate a cycle and the
     // port takes one, so the queue never fills
     bit port_open;
     bit debug;
 
-    // model-derived counters since their last clear: expected or upper bound
+    // model-derived counters since their last clear: expected, or a range
     longint expected_count [COUNTERS];
+    longint low_count [COUNTERS];
     longint bound_count [COUNTERS];
     bit exact_count [COUNTERS];
 
     function new();
       errors = 0;
       ambiguous_groups = 0;
+      ambiguous_walks = 0;
       reset();
     endfunction
 
@@ -83,6 +90,7 @@ package pf_checker_pkg;
 
     function void clear_counter(int index);
       expected_count[index] = 0;
+      low_count[index] = 0;
       bound_count[index] = 0;
       exact_count[index] = 1;
     endfunction
@@ -123,6 +131,12 @@ package pf_checker_pkg;
         expected_count[MATCHES] += walked ? walk.matched : 0;
         expected_count[FILTER_HITS] += filter_hits;
         expected_count[QUEUE_DROPS] += queue_drops;
+        low_count[WALKS] += walked;
+        low_count[LINKS] += walked ? walk.links : 0;
+        low_count[STALE] += walked ? walk.stale : 0;
+        low_count[MATCHES] += walked ? walk.matched : 0;
+        low_count[FILTER_HITS] += filter_hits;
+        low_count[QUEUE_DROPS] += queue_drops;
       end else begin
         exact_count[WALKS] = 0;
         exact_count[LINKS] = 0;
@@ -180,6 +194,53 @@ package pf_checker_pkg;
       end
     endfunction
 
+    function bit same_outcome(pf_walk a, pf_walk b);
+      if (a.walks() != b.walks())
+        return 0;
+      if (!a.walks())
+        return 1;
+      return a.links == b.links && a.stale == b.stale && a.matched == b.matched && same_lines(a.candidates, b.candidates);
+    endfunction
+
+    function longint walk_count(pf_walk walk, int index);
+      if (!walk.walks())
+        return 0;
+      case (index)
+        WALKS: return 1;
+        LINKS: return walk.links;
+        STALE: return walk.stale;
+        MATCHES: return walk.matched;
+        default: return walk.candidates.size();
+      endcase
+    endfunction
+
+    // An exact-mode walk with several possible outcomes: each counter gets
+    // the range over them and stays exact where they agree
+    function void add_variant_counts(pf_walk walk, pf_walk variants [$]);
+      longint low;
+      longint high;
+      longint value;
+      for (int index = WALKS; index <= QUEUE_DROPS; index++) begin
+        if (index == PREFETCHES)
+          continue;
+        low = walk_count(walk, index);
+        high = low;
+        foreach (variants[i]) begin
+          value = walk_count(variants[i], index);
+          low = (value < low) ? value : low;
+          high = (value > high) ? value : high;
+        end
+        // filter and queue outcomes need the candidates, which differ
+        if (index == FILTER_HITS || index == QUEUE_DROPS)
+          low = 0;
+        expected_count[index] += low;
+        low_count[index] += low;
+        bound_count[index] += high;
+        if (low != high)
+          exact_count[index] = 0;
+      end
+    endfunction
+
     function void add_required(pf_walk walk, line_t issued [$], int group);
       pf_expect expect_entry;
       if (issued.size() == 0)
@@ -196,25 +257,41 @@ package pf_checker_pkg;
 
     // One accepted event. Exact events outside a group go through the filter
     // at once, a group's once all of it has arrived.
-    function void on_event(pf_walk walk, bit exact, int group, pf_walk alternative = null);
+    function void on_event(pf_walk walk, bit exact, int group, pf_walk alternatives [$]);
       line_t window [$];
       line_t issued [$];
       int occupancy;
       int filter_hits;
       int queue_drops;
+      pf_walk variants [$];
 
-      if (walk.near_wrap || (alternative != null))
+      foreach (alternatives[i])
+        if (!same_outcome(walk, alternatives[i]))
+          variants.push_back(alternatives[i]);
+      if (walk.near_wrap)
         exact = 0;
+      foreach (variants[i])
+        if (variants[i].near_wrap)
+          exact = 0;
       if (open_group != 0 && group != open_group)
         resolve_group();
 
       if (!exact) begin
         add_counts(walk, 0, 0, 0);
-        if (alternative != null)
-          add_counts(alternative, 0, 0, 0);
+        foreach (variants[i])
+          add_counts(variants[i], 0, 0, 0);
         add_possible(walk);
-        if (alternative != null)
-          add_possible(alternative);
+        foreach (variants[i])
+          add_possible(variants[i]);
+        return;
+      end
+
+      if (variants.size() > 0) begin
+        ambiguous_walks++;
+        add_variant_counts(walk, variants);
+        add_possible(walk);
+        foreach (variants[i])
+          add_possible(variants[i]);
         return;
       end
 
@@ -455,6 +532,8 @@ package pf_checker_pkg;
           fail($sformatf("cycle %0d: %s reads %0d, expected %0d", cycle, name, value, expected_count[index]));
       end else if (index != CONFLICTS && longint'(value) > bound_count[index]) begin
         fail($sformatf("cycle %0d: %s reads %0d, above its bound %0d", cycle, name, value, bound_count[index]));
+      end else if (longint'(value) < low_count[index]) begin
+        fail($sformatf("cycle %0d: %s reads %0d, below its bound %0d", cycle, name, value, low_count[index]));
       end
     endfunction
   endclass

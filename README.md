@@ -9,31 +9,40 @@ prefetches within the 4 KB page. It is one flat block on ASAP7 with twelve SRAM
 macros, clocked at 900 MHz (`clk_l2`) with an AHB-Lite register port on
 `hclk`, and the chip carries 128 copies.
 
-![Placed layout](runs/place_w4.png)
+![Placed layout](runs/place_w6s.png)
 
-The picture is the global placement of run place_w4 (see runs/): the macro row
-on the south edge, index ways at the west end, history banks in mirrored
-pairs, and the walker region shaded over the middle of the history row.
+The picture is the global placement of run place_w6s (see runs/): the macro
+row on the south edge, index ways at the west end, history banks in mirrored
+pairs, and the walker region, with replay, shaded over the middle of the
+history row.
 
 **Status: not signed off.** The design is at the trial-netlist stage: RTL,
 testbench and constraints are in, and the flow runs through global placement.
-Clock tree, routing, GDS and the full sign-off run are not done yet. Every
-known miss stands in `signoff/pending`.
+Placed timing misses by 762 ps at SS (run place_w6s), mainly on the fanout of
+the synchronized reset; the record names the next RTL changes. Clock tree,
+routing, GDS and the full sign-off run are not done yet. Every known miss
+stands in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk_l2 | 1.111 ns at SS, 5% OCV | WNS -80.3 ps after global placement (4 walkers) | place_w4, bcb65e1 |
-| hclk | 4.0 ns | no violating path after global placement | place_w4, bcb65e1 |
-| training rate | at least 500 events per 1,000 cycles | 500 | bench test=workload, d8bdfa7 |
-| instances | about 50,000 | 43,278 synthesized at 6 walkers; 31,871 placed at 4 | place_w4, bcb65e1 |
-| outline | 5:1 to 6:1, long side east-west | 350.7 x 64.0 um core (5.48:1) | place_w4, bcb65e1 |
-| utilization | 54% | 52.8% | place_w4, bcb65e1 |
-| SLVT share | at most 25% of instances | 0% | place_w4, bcb65e1 |
+| clk_l2 | 1.111 ns at SS, 5% OCV | WNS -762.1 ps after global placement (missed, see runs/place_w6s.rst) | place_w6s, 4876ca9 |
+| hclk | 4.0 ns | no violating path after global placement | place_w6s, 4876ca9 |
+| training rate | at least 500 events per 1,000 cycles | 500 | bench test=workload, ba25c9d |
+| full-depth walks, chains laid out free of conflicts | one per 8 cycles with four walkers | 125.0 per 1,000 cycles (four walkers); 184.9 with six | bench test=chains, ba25c9d |
+| +1 stream, four prefetches before the next miss 20 cycles on | yes | fourth prefetch 17 to 18 cycles after the miss | bench test=replay, ba25c9d |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | signoff --only mutants, ba25c9d |
+| instances | about 50,000 | 40,215 placed at 6 walkers, before clock tree and hold buffers | place_w6s, 4876ca9 |
+| outline | 5:1 to 6:1, long side east-west | 367.9 x 67.0 um core (5.49:1) | place_w6s, 4876ca9 |
+| utilization | 54% | 52.8% | place_w6s, 4876ca9 |
+| SLVT share | at most 25% of instances | 0% | place_w6s, 4876ca9 |
 | skew | 80 ps on clk_l2 | not measured (no clock tree yet) | |
 | static IR drop | 3% at 1.25 x virus power | not measured (no routed grid yet) | |
 | routing layers | signals M1 to M7, M8 and M9 power only | set in the flow, not routed yet | |
+
+Coverage was not run in CI yet. The walker count is 6, the accepted value
+nearest the planned 50,000 instances (trial synthesis in runs/place_w4.rst).
 
 ## Building and testing
 
