@@ -53,3 +53,9 @@ FLOORPLAN_CONFIG ?= $(FLOW_ROOT)/flow/config.mk
 check-floorplan:
 	FLOORPLAN_ODB=$(FLOORPLAN_ODB) FLOORPLAN_CONFIG=$(FLOORPLAN_CONFIG) \
 	  openroad -exit -no_init -threads 1 $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+# Resizer stage and its timing report
+.PHONY: resize
+resize: place
+	$(ORFS) $(FLOW_RESULTS)/3_4_place_resized.odb
+	$(ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/resized_report.tcl run > $(FLOW_WORK)/3_4_resized_report.log 2>&1

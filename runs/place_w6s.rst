@@ -49,5 +49,36 @@ The fixes that follow, for the next RTL pass:
 * judge placement after the resizer's repair of high-fanout nets (ORFS
   3_4_place_resized), not only at global placement.
 
-Not checked: resizing, detailed placement, hold. The placed-timing target
-(no worse than -56 ps) is missed.
+After the resizer
+-----------------
+
+The same database was then taken through the flow's resizer stage
+(3_4_place_resized: repair of slew, capacitance and fanout, 1,371 buffers in
+673 nets) and timed again with the same report (``make resize`` now repeats both
+steps):
+
+==========================  ==================  ==================
+item                        global placement    after the resizer
+==========================  ==================  ==================
+worst setup slack, SS       -762.1 ps           -314.6 ps
+total negative slack, SS    -551,069 ps         -70,112 ps
+utilization                 52.8%               54.4%
+cells                       40,215              41,586
+==========================  ==================  ==================
+
+Failing endpoints after the resizer, by unit (endpoints, worst slack)::
+
+      1  -314.6  u_train/g_walker[4].u_walker -> u_train/count_conflict[0]
+    181  -218.1  u_l2_reset -> u_train/g_walker[0].u_walker
+     52  -169.1  u_train/g_walker[4].u_walker -> u_train/g_walker[4].u_walker
+     46  -147.7  u_train/g_walker[4].u_walker -> u_train/g_walker[5].u_walker
+    110  -121.1  issue_en -> u_replay
+     67   -99.0  u_replay -> u_replay
+
+The per-cycle event counts (a sum over six walkers into ``count_*``) join the
+list as a fourth cause; they can take a register per walker before the sum.
+The settings copy for ``issue_en`` now lies at the top level, away from replay,
+so it belongs inside replay.
+
+Not checked: detailed placement, hold. The placed-timing target (no worse than
+-56 ps) is missed.

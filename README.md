@@ -18,8 +18,8 @@ history row.
 
 **Status: not signed off.** The design is at the trial-netlist stage: RTL,
 testbench and constraints are in, and the flow runs through global placement.
-Placed timing misses by 762 ps at SS (run place_w6s), mainly on the fanout of
-the synchronized reset; the record names the next RTL changes. Clock tree,
+Placed timing misses by 315 ps at SS after the resizer (run place_w6s), on
+walker logic, the event counts and the fanout of the synchronized reset; the record names the next RTL changes. Clock tree,
 routing, GDS and the full sign-off run are not done yet. Every known miss
 stands in `signoff/pending`.
 
@@ -27,7 +27,7 @@ stands in `signoff/pending`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk_l2 | 1.111 ns at SS, 5% OCV | WNS -762.1 ps after global placement (missed, see runs/place_w6s.rst) | place_w6s, 4876ca9 |
+| clk_l2 | 1.111 ns at SS, 5% OCV | WNS -314.6 ps after the resizer, -762.1 ps at global placement (missed, see runs/place_w6s.rst) | place_w6s, 4876ca9 |
 | hclk | 4.0 ns | no violating path after global placement | place_w6s, 4876ca9 |
 | training rate | at least 500 events per 1,000 cycles | 500 | bench test=workload, ba25c9d |
 | full-depth walks, chains laid out free of conflicts | one per 8 cycles with four walkers | 125.0 per 1,000 cycles (four walkers); 184.9 with six | bench test=chains, ba25c9d |
@@ -57,6 +57,7 @@ writes no check of its own where `signoff` makes one.
 | `make ci` | the test command: bench and mutants through `signoff`, the flow through global placement, `signoff --early` on the placed database, and the floorplan check |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place` | the flow, one saved database a stage, under `build/flow/` |
+| `make resize` | the resizer stage after placement, and its timing report |
 | `make synth-count` | trial synthesis at 3 to 6 walkers |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | placed design and flow settings against the floorplan and scan targets |
