@@ -16,8 +16,8 @@ while ``trn_ready`` is low.
 ``trn_ready`` is low:
 
 * while the synchronized ``rst_l2_n`` is asserted;
-* during the index sweep, which lasts 256 cycles from the first cycle after the
-  synchronized reset is released;
+* during the index sweep, which lasts 256 cycles from the second cycle after
+  the synchronized reset is released;
 * while both entries of the skid buffer are full.
 
 With ``trn_valid`` held high after the sweep, exactly one event is accepted

@@ -228,6 +228,10 @@ Replay
 
 Replay takes matched walks in rotating order among the walkers that hold one,
 starting after the walker it took last, and produces one candidate per cycle.
+The walker to take next is chosen a cycle ahead, among the walkers that hold a
+match and those whose entry under check may complete one. When the chosen
+walker's entry then does not match, replay takes no walk in that cycle and
+chooses again, so a waiting walk can be taken a cycle later than otherwise.
 For a walk with trigger ``A0``, deltas ``f_1 .. f_m`` and degree limit ``g``
 (sampled when the walk started), the candidates are
 
@@ -293,13 +297,22 @@ All registers use synchronous resets, since ASAP7 has no scan flop with an
 asynchronous reset, so both clocks must run during a reset.
 
 ``rst_l2_n`` passes through a two-flop synchronizer of plain flops, so both its
-assertion and its release fall on clk_l2 edges. The synchronized reset clears
-the clk_l2 domain, and it is also the signal that holds ``trn_ready`` and
-``pf_valid`` low, both through registers. The ports therefore never change
-between clock edges, and no handshake completes in a cycle where the logic
-behind the port is in reset. A transfer can complete in the one or two cycles
-between the pin's fall and the synchronized reset; the reset then discards it,
-as it discards all training state.
+assertion and its release fall on clk_l2 edges. The synchronized reset is the
+signal that holds ``trn_ready`` and ``pf_valid`` low, both through registers.
+The ports therefore never change between clock edges, and no handshake
+completes in a cycle where the logic behind the port is in reset. A transfer
+can complete in the one or two cycles between the pin's fall and the
+synchronized reset; the reset then discards it, as it discards all training
+state.
+
+Every other clk_l2 unit takes the synchronized reset through one register of
+its own, placed with the unit, so the units enter and leave reset one cycle
+after the synchronizer and no reset path crosses the block in one cycle. The
+register bridge's clk_l2 half is the exception and takes it directly. The
+reset clears control state only (valid bits, states, pointers, counters and
+settings). Data registers that are always written before they are read, such
+as walker addresses and deltas, replay's walk fields and the filter and queue
+entries, have no reset.
 
 ``hresetn`` is released on an hclk edge as AHB-Lite defines it, so it drives the
 hclk registers' synchronous resets directly. Each domain sees the other's reset
@@ -315,7 +328,7 @@ Minimum reset lengths:
 =========  ===================================  =========
 reset      minimum                              reason
 =========  ===================================  =========
-rst_l2_n   32 clk_l2 cycles and 4 hclk cycles   clears the synchronizers and the request handshake
+rst_l2_n   32 clk_l2 cycles and 4 hclk cycles   clears the synchronizers, the unit reset registers and the request handshake
 hresetn    4 hclk cycles and 32 clk_l2 cycles   lets the clk_l2 side see it and drop a half-done request
 =========  ===================================  =========
 

@@ -47,13 +47,9 @@ module greenstone_pf #(
   logic register_issue_en;
   logic [4:0] register_depth_limit;
   logic [2:0] register_degree_limit;
-  logic train_en;
-  logic walk_en;
-  logic issue_en;
-  logic [4:0] depth_limit;
-  logic [2:0] degree_limit;
 
   logic [WALKERS-1:0] walk_done;
+  logic [WALKERS-1:0] walk_matching;
   logic [WALKERS-1:0][45:0] walk_trigger;
   logic [WALKERS-1:0][3:0][15:0] walk_delta;
   logic [WALKERS-1:0][2:0] walk_count;
@@ -95,6 +91,8 @@ module greenstone_pf #(
   logic [31:0] access_rdata;
 
   // resets
+  // rst_l2 masks trn_ready and pf_valid directly and reaches every other
+  // clk_l2 unit through one register of that unit, placed with it.
   pf_reset_sync u_l2_reset (
     .clk        (clk_l2),
     .reset_in_n (rst_l2_n),
@@ -108,31 +106,32 @@ module greenstone_pf #(
   pf_train #(
     .WALKERS (WALKERS)
   ) u_train (
-    .clk            (clk_l2),
-    .rst            (rst_l2),
-    .scan_en        (scan_en),
-    .trn_valid      (trn_valid),
-    .trn_line_addr  (trn_line_addr),
-    .trn_pc_sig     (trn_pc_sig),
-    .trn_ready      (trn_ready),
-    .train_en       (train_en),
-    .walk_en        (walk_en),
-    .depth_limit    (depth_limit),
-    .degree_limit   (degree_limit),
-    .walk_done      (walk_done),
-    .walk_trigger   (walk_trigger),
-    .walk_delta     (walk_delta),
-    .walk_count     (walk_count),
-    .walk_degree    (walk_degree),
-    .walk_take      (walk_take),
-    .sweep_busy     (sweep_busy),
-    .walker_busy    (walker_busy),
-    .count_event    (count_event),
-    .count_walk     (count_walk),
-    .count_link     (count_link),
-    .count_stale    (count_stale),
-    .count_match    (count_match),
-    .count_conflict (count_conflict)
+    .clk                   (clk_l2),
+    .rst                   (rst_l2),
+    .scan_en               (scan_en),
+    .trn_valid             (trn_valid),
+    .trn_line_addr         (trn_line_addr),
+    .trn_pc_sig            (trn_pc_sig),
+    .trn_ready             (trn_ready),
+    .register_train_en     (register_train_en),
+    .register_walk_en      (register_walk_en),
+    .register_depth_limit  (register_depth_limit),
+    .register_degree_limit (register_degree_limit),
+    .walk_done             (walk_done),
+    .walk_matching         (walk_matching),
+    .walk_trigger          (walk_trigger),
+    .walk_delta            (walk_delta),
+    .walk_count            (walk_count),
+    .walk_degree           (walk_degree),
+    .walk_take             (walk_take),
+    .sweep_busy            (sweep_busy),
+    .walker_busy           (walker_busy),
+    .count_event           (count_event),
+    .count_walk            (count_walk),
+    .count_link            (count_link),
+    .count_stale           (count_stale),
+    .count_match           (count_match),
+    .count_conflict        (count_conflict)
   );
 
   // prefetch output
@@ -141,8 +140,9 @@ module greenstone_pf #(
   ) u_replay (
     .clk               (clk_l2),
     .rst               (rst_l2),
-    .issue_en          (issue_en),
+    .issue_en          (register_issue_en),
     .walk_done         (walk_done),
+    .walk_matching     (walk_matching),
     .walk_trigger      (walk_trigger),
     .walk_delta        (walk_delta),
     .walk_count        (walk_count),
@@ -250,23 +250,5 @@ module greenstone_pf #(
   );
 
   assign scan_out = '0;
-
-  // The register file sits at the west end and its users span the block, so
-  // each setting is copied once more to give the long wire its own cycle.
-  always_ff @(posedge clk_l2) begin
-    if (rst_l2) begin
-      train_en     <= 1'b1;
-      walk_en      <= 1'b1;
-      issue_en     <= 1'b1;
-      depth_limit  <= 5'd16;
-      degree_limit <= 3'd4;
-    end else begin
-      train_en     <= register_train_en;
-      walk_en      <= register_walk_en;
-      issue_en     <= register_issue_en;
-      depth_limit  <= register_depth_limit;
-      degree_limit <= register_degree_limit;
-    end
-  end
 
 endmodule

@@ -20,7 +20,7 @@ module pf_delta_match (
 
     output logic             matched,
     output logic             pair_open,
-    output logic             pair_forming,
+    output logic [15:0]      newest,
     output logic [2:0]       count,
     output logic [3:0][15:0] follow
 );
@@ -28,7 +28,6 @@ module pf_delta_match (
     // Deltas outside +-32,767 lines are kept as this code, which never matches
     localparam logic [15:0] FAR = 16'h8000;
 
-    logic [15:0]      newest;
     logic [15:0]      second;
     logic [4:0][15:0] recent;
     logic [45:0]      pair_address;
@@ -40,44 +39,35 @@ module pf_delta_match (
 
     assign matched = check & pair_open & (line_addr == pair_address);
 
-    // Whether the entry after the one in compare can match, judged on the low
-    // bits alone. It may say yes wrongly, never no.
-    assign pair_forming = (position >= 5'd2) & (difference[15:0] == newest);
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            pair_open <= 1'b0;
+        end else if (start) begin
+            pair_open <= 1'b0;
+        end else if (compare) begin
+            pair_open <= (position >= 5'd2) & (delta == newest) & (newest != FAR) & ((position == 5'd2) | (second != FAR));
+        end
+    end
 
     // second holds d1 until d2 is known. A match at entry 3 needs d2 == d1, so
     // the address it is checked against is the same either way.
     always_ff @(posedge clk) begin
-        if (rst) begin
-            newest       <= '0;
-            second       <= '0;
-            recent       <= '0;
-            pair_open    <= 1'b0;
-            pair_address <= '0;
-            count        <= '0;
-        end else begin
-            if (start) begin
-                pair_open <= 1'b0;
-            end else if (compare) begin
-                pair_open <= (position >= 5'd2) & (delta == newest) & (newest != FAR) & ((position == 5'd2) | (second != FAR));
-            end
+        if (check) begin
+            pair_address <= line_addr - {{30{second[15]}}, second};
+        end
 
-            if (check) begin
-                pair_address <= line_addr - {{30{second[15]}}, second};
-            end
+        if (matched) begin
+            count <= (check_position >= 5'd5) ? 3'd4 : 3'(check_position - 5'd1);
+        end
 
-            if (matched) begin
-                count <= (check_position >= 5'd5) ? 3'd4 : 3'(check_position - 5'd1);
+        if (compare) begin
+            if (position == 5'd1) begin
+                newest <= delta;
             end
-
-            if (compare) begin
-                if (position == 5'd1) begin
-                    newest <= delta;
-                end
-                if (position <= 5'd2) begin
-                    second <= delta;
-                end
-                recent <= {recent[3:0], delta};
+            if (position <= 5'd2) begin
+                second <= delta;
             end
+            recent <= {recent[3:0], delta};
         end
     end
 

@@ -31,6 +31,11 @@ module pf_filter (
   logic decide_equal_previous;
   logic write_valid;
   logic [45:0] write_address;
+  logic reset_local;
+
+  always_ff @(posedge clk) begin
+    reset_local <= rst;
+  end
 
   // compare
   // Slot equalities are taken as the entries will stand next cycle, so the
@@ -45,20 +50,23 @@ module pf_filter (
     end
   end
 
-  // The candidate now in decide is compared here for use next cycle, when it
-  // will be in the write stage if it was pushed.
+  // The address keeps its reset because it reaches pf_line_addr through the
+  // queue, which then shows no unknown value after reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_local) begin
       decide_valid <= 1'b0;
       decide_address <= '0;
-      decide_slot_equal <= '0;
-      decide_equal_previous <= 1'b0;
     end else begin
       decide_valid <= candidate_valid;
       decide_address <= candidate_address;
-      decide_slot_equal <= slot_equal;
-      decide_equal_previous <= (decide_address == candidate_address);
     end
+  end
+
+  // The candidate now in decide is compared here for use next cycle, when it
+  // will be in the write stage if it was pushed.
+  always_ff @(posedge clk) begin
+    decide_slot_equal <= slot_equal;
+    decide_equal_previous <= (decide_address == candidate_address);
   end
 
   // decide
@@ -83,26 +91,30 @@ module pf_filter (
 
   // write
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_local) begin
       write_valid <= 1'b0;
-      write_address <= '0;
     end else begin
       write_valid <= accept;
-      write_address <= decide_address;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    write_address <= decide_address;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_local) begin
       entry_valid <= '0;
       write_pointer <= '0;
-      for (int i = 0; i < ENTRIES; i++) begin
-        entry_address[i] <= '0;
-      end
     end else if (write_valid) begin
       entry_valid[write_pointer] <= 1'b1;
-      entry_address[write_pointer] <= write_address;
       write_pointer <= write_pointer + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      entry_address[write_pointer] <= write_address;
     end
   end
 

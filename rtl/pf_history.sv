@@ -19,6 +19,13 @@ module pf_history #(
 
     localparam int BANKS = 8;
 
+    // Local reset for the arbiters
+    logic reset_local;
+
+    always_ff @(posedge clk) begin
+        reset_local <= rst;
+    end
+
     // Row of each walker's link, and its request on each bank
     logic [WALKERS-1:0][7:0]       walker_row;
     logic [BANKS-1:0][WALKERS-1:0] bank_request;
@@ -36,27 +43,32 @@ module pf_history #(
     logic [BANKS-1:0][63:0] bank_read_data;
 
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
-        logic [7:0] address;
-        logic       enable;
+        logic [7:0]         address;
+        logic               enable;
+        logic               insert;
+        logic [WALKERS-1:0] granted;
+
+        assign insert  = insert_bank[b];
+        assign granted = bank_grant[b];
 
         pf_bank_arbiter #(
             .WALKERS(WALKERS)
         ) u_arbiter (
             .clk    (clk),
-            .rst    (rst),
+            .rst    (reset_local),
             .insert (insert_bank[b]),
             .request(bank_request[b]),
             .grant  (bank_grant[b])
         );
 
         always_comb begin
-            address = insert_bank[b] ? insert_row : 8'd0;
+            address = insert ? insert_row : 8'd0;
             for (int w = 0; w < WALKERS; w++) begin
-                address = address | (bank_grant[b][w] ? walker_row[w] : 8'd0);
+                address = address | (granted[w] ? walker_row[w] : 8'd0);
             end
         end
 
-        assign enable = insert_bank[b] | (|bank_grant[b]);
+        assign enable = insert | (|granted);
 
         pf_sram_history u_bank (
             .clk       (clk),
@@ -79,18 +91,16 @@ module pf_history #(
     // Return crossbar. A walker's link does not change while its read is out, so
     // the bank that took the request also selects the data that answers it.
     for (genvar w = 0; w < WALKERS; w++) begin : g_return
-        logic [BANKS-1:0][63:0] selected;
-
-        for (genvar b = 0; b < BANKS; b++) begin : g_select
-            assign selected[b] = request_bank[w][b] ? bank_read_data[b] : 64'd0;
-        end
+        logic [63:0] selected;
 
         always_comb begin
-            read_entry[w] = '0;
+            selected = '0;
             for (int b = 0; b < BANKS; b++) begin
-                read_entry[w] = read_entry[w] | selected[b];
+                selected = selected | ({64{request_bank[w][b]}} & bank_read_data[b]);
             end
         end
+
+        assign read_entry[w] = selected;
     end
 
 endmodule

@@ -44,11 +44,18 @@ module pf_index_table (
         logic [11:0] epoch;
     } way_t;
 
+    // Local reset, placed with the table
+    logic reset_local;
+
+    always_ff @(posedge clk) begin
+        reset_local <= rst;
+    end
+
     // Sweep
     logic [7:0] sweep_set;
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (reset_local) begin
             sweep_busy <= 1'b1;
             sweep_set  <= '0;
         end else if (sweep_busy) begin
@@ -64,7 +71,7 @@ module pf_index_table (
     logic [11:0] lap;
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (reset_local) begin
             slot <= '0;
             lap  <= '0;
         end else if (event_valid) begin
@@ -89,7 +96,7 @@ module pf_index_table (
     logic [30:0]           write_fields;
 
     for (genvar w = 0; w < WAYS; w++) begin : g_way
-        assign way_enable[w]     = ~rst & (sweep_busy | event_valid | write_mask[w]);
+        assign way_enable[w]     = ~reset_local & (sweep_busy | event_valid | write_mask[w]);
         assign way_write_data[w] = write_keep[w] ? {1'b1, write_fields} : '0;
 
         pf_sram_index u_way (
@@ -120,25 +127,22 @@ module pf_index_table (
     logic [7:0]  resolve_set;
 
     always_ff @(posedge clk) begin
-        if (rst) begin
-            lookup_valid        <= 1'b0;
-            lookup_forward      <= 1'b0;
-            lookup_set          <= '0;
-            lookup_tag          <= '0;
-            lookup_line_addr    <= '0;
-            lookup_slot         <= '0;
-            lookup_lap          <= '0;
-            lookup_lap_previous <= '0;
+        if (reset_local) begin
+            lookup_valid   <= 1'b0;
+            lookup_forward <= 1'b0;
         end else begin
-            lookup_valid        <= event_valid;
-            lookup_forward      <= event_valid & resolve_valid & (event_set == resolve_set);
-            lookup_set          <= event_set;
-            lookup_tag          <= event_tag;
-            lookup_line_addr    <= event_line_addr;
-            lookup_slot         <= slot;
-            lookup_lap          <= lap;
-            lookup_lap_previous <= lap - 12'd1;
+            lookup_valid   <= event_valid;
+            lookup_forward <= event_valid & resolve_valid & (event_set == resolve_set);
         end
+    end
+
+    always_ff @(posedge clk) begin
+        lookup_set          <= event_set;
+        lookup_tag          <= event_tag;
+        lookup_line_addr    <= event_line_addr;
+        lookup_slot         <= slot;
+        lookup_lap          <= lap;
+        lookup_lap_previous <= lap - 12'd1;
     end
 
     // Forwarding from the write of the previous event, which lands in this cycle.
@@ -195,34 +199,26 @@ module pf_index_table (
     logic [5:0]            resolve_before;
 
     always_ff @(posedge clk) begin
-        if (rst) begin
-            resolve_valid     <= 1'b0;
-            resolve_set       <= '0;
-            resolve_tag       <= '0;
-            resolve_line_addr <= '0;
-            resolve_slot      <= '0;
-            resolve_lap       <= '0;
-            resolve_valid_way <= '0;
-            resolve_hit       <= '0;
-            resolve_live      <= '0;
-            resolve_older     <= '0;
-            resolve_head      <= '0;
-            resolve_before    <= '0;
+        if (reset_local) begin
+            resolve_valid <= 1'b0;
         end else begin
-            resolve_valid     <= lookup_valid;
-            resolve_set       <= lookup_set;
-            resolve_tag       <= lookup_tag;
-            resolve_line_addr <= lookup_line_addr;
-            resolve_slot      <= lookup_slot;
-            resolve_lap       <= lookup_lap;
-            resolve_hit       <= lookup_hit;
-            resolve_live      <= lookup_live;
-            resolve_older     <= lookup_older;
-            resolve_before    <= lookup_before;
-            for (int w = 0; w < WAYS; w++) begin
-                resolve_valid_way[w] <= lookup_way[w].valid;
-                resolve_head[w]      <= lookup_way[w].head;
-            end
+            resolve_valid <= lookup_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        resolve_set       <= lookup_set;
+        resolve_tag       <= lookup_tag;
+        resolve_line_addr <= lookup_line_addr;
+        resolve_slot      <= lookup_slot;
+        resolve_lap       <= lookup_lap;
+        resolve_hit       <= lookup_hit;
+        resolve_live      <= lookup_live;
+        resolve_older     <= lookup_older;
+        resolve_before    <= lookup_before;
+        for (int w = 0; w < WAYS; w++) begin
+            resolve_valid_way[w] <= lookup_way[w].valid;
+            resolve_head[w]      <= lookup_way[w].head;
         end
     end
 
@@ -289,39 +285,34 @@ module pf_index_table (
     assign epoch = resolve_lap[6:0];
 
     always_ff @(posedge clk) begin
-        if (rst) begin
-            write_valid   <= 1'b0;
-            write_set     <= '0;
-            write_mask    <= '0;
-            write_keep    <= '0;
-            write_fields  <= '0;
-            insert_next   <= '0;
-            insert_bank   <= '0;
-            insert_row    <= '0;
-            insert_entry  <= '0;
-            held_link     <= '0;
-            held_bank     <= '0;
-            held_epoch    <= '0;
+        if (reset_local) begin
+            write_valid <= 1'b0;
+            write_mask  <= '0;
+            write_keep  <= '0;
+            insert_next <= '0;
+            insert_bank <= '0;
         end else begin
-            write_valid   <= resolve_valid;
-            write_set     <= resolve_set;
-            write_mask    <= resolve_valid ? (target_way | (resolve_valid_way & ~resolve_live)) : '0;
-            write_keep    <= resolve_valid ? target_way : '0;
-            write_fields  <= {resolve_tag, resolve_slot, resolve_lap};
-            insert_next   <= '0;
+            write_valid <= resolve_valid;
+            write_mask  <= resolve_valid ? (target_way | (resolve_valid_way & ~resolve_live)) : '0;
+            write_keep  <= resolve_valid ? target_way : '0;
+            insert_next <= '0;
             if (resolve_valid) begin
                 insert_next[resolve_slot[2:0] ^ resolve_slot[5:3]] <= 1'b1;
             end
-            insert_bank   <= insert_next;
+            insert_bank <= insert_next;
+        end
+    end
 
-            // Held through t+4, for the second offer and the insert
-            if (resolve_valid) begin
-                insert_row   <= resolve_slot[10:3];
-                insert_entry <= {resolve_line_addr, link, epoch};
-                held_link    <= hit_head;
-                held_bank    <= offer_bank;
-                held_epoch   <= hit_older ? epoch : epoch - 7'd1;
-            end
+    // Held through t+4, for the second offer and the insert
+    always_ff @(posedge clk) begin
+        write_set    <= resolve_set;
+        write_fields <= {resolve_tag, resolve_slot, resolve_lap};
+        if (resolve_valid) begin
+            insert_row   <= resolve_slot[10:3];
+            insert_entry <= {resolve_line_addr, link, epoch};
+            held_link    <= hit_head;
+            held_bank    <= offer_bank;
+            held_epoch   <= hit_older ? epoch : epoch - 7'd1;
         end
     end
 

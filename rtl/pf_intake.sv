@@ -36,14 +36,19 @@ module pf_intake (
     logic   head_valid_next;
     logic   second_valid_next;
     logic   sweep_next;
+    logic   reset_local;
+
+    always_ff @(posedge clk) begin
+        reset_local <= rst;
+    end
 
     // Incoming event
     assign incoming.line_addr = trn_line_addr;
     assign incoming.tag       = trn_pc_sig[15:8];
     assign incoming.set       = trn_pc_sig[7:0] ^ trn_pc_sig[15:8];
 
-    // The registered ready is only updated at the end of a reset cycle, so the
-    // reset itself (a flop output) masks the port in the first one.
+    // The registered ready clears a cycle after the local reset, so the
+    // synchronized reset itself (a flop output) masks the port until then.
     assign trn_ready = ready & ~rst;
     assign accepted  = trn_valid & trn_ready;
 
@@ -59,24 +64,25 @@ module pf_intake (
     assign sweep_next        = sweep_busy & ~sweep_last;
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (reset_local) begin
             phase        <= 1'b0;
             ready        <= 1'b0;
             head_valid   <= 1'b0;
             second_valid <= 1'b0;
-            head         <= '0;
-            second       <= '0;
         end else begin
             phase        <= ~phase;
             ready        <= ~second_valid_next & ~sweep_next;
             head_valid   <= head_valid_next;
             second_valid <= second_valid_next;
-            if (head_load) begin
-                head <= (dispatch & second_valid) ? second : incoming;
-            end
-            if (second_load) begin
-                second <= incoming;
-            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (head_load) begin
+            head <= (dispatch & second_valid) ? second : incoming;
+        end
+        if (second_load) begin
+            second <= incoming;
         end
     end
 

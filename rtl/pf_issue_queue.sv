@@ -27,9 +27,15 @@ module pf_issue_queue (
   logic write_store;
   logic head_valid_next;
   logic [45:0] refill_address;
+  logic reset_local;
+
+  always_ff @(posedge clk) begin
+    reset_local <= rst;
+  end
 
   // The head is a register, and the synchronized reset (also a register)
-  // takes pf_valid low in the first cycle of a reset.
+  // takes pf_valid low in the first cycle of a reset, a cycle before the
+  // local reset clears the head.
   assign pf_valid = head_valid & ~rst;
   assign empty = ~head_valid;
 
@@ -43,7 +49,7 @@ module pf_issue_queue (
   assign head_valid_next = (head_valid & ~pf_ready) | ~store_empty | push_valid;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_local) begin
       head_valid <= 1'b0;
       pf_line_addr <= '0;
     end else begin
@@ -63,19 +69,19 @@ module pf_issue_queue (
   assign stored_next = stored + 4'(write_store) - 4'(load_store);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (!full) begin
+      store[write_pointer] <= push_address;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_local) begin
       read_pointer <= '0;
       write_pointer <= '0;
       stored <= '0;
       store_empty <= 1'b1;
       full <= 1'b0;
-      for (int i = 0; i < STORE; i++) begin
-        store[i] <= '0;
-      end
     end else begin
-      if (!full) begin
-        store[write_pointer] <= push_address;
-      end
       if (write_store) begin
         write_pointer <= (write_pointer == 4'(STORE - 1)) ? 4'd0 : write_pointer + 4'd1;
       end

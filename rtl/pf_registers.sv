@@ -59,6 +59,13 @@ module pf_registers #(
   logic [31:0] counter [COUNTERS];
   logic [COUNTERS-1:0] clear;
 
+  // Local reset, placed with the register file
+  logic reset_local;
+
+  always_ff @(posedge clk) begin
+    reset_local <= rst;
+  end
+
   assign write = access_valid & access_write;
   assign write_low = access_wdata[7:0];
 
@@ -69,7 +76,7 @@ module pf_registers #(
     end else if (write_low > 8'd16) begin
       depth_clamped = 5'd16;
     end else begin
-      depth_clamped = write_low[4:0];
+      depth_clamped = 5'(write_low);
     end
 
     if (write_low == 8'd0) begin
@@ -77,13 +84,13 @@ module pf_registers #(
     end else if (write_low > 8'd4) begin
       degree_clamped = 3'd4;
     end else begin
-      degree_clamped = write_low[2:0];
+      degree_clamped = 3'(write_low);
     end
   end
 
   // control registers
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_local) begin
       train_en <= 1'b1;
       walk_en <= 1'b1;
       issue_en <= 1'b1;
@@ -105,7 +112,7 @@ module pf_registers #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_local) begin
       status <= '0;
     end else begin
       status <= {walker_busy, queue_empty, sweep_busy};
@@ -114,7 +121,7 @@ module pf_registers #(
 
   // event counters
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_local) begin
       for (int i = 0; i < COUNTERS; i++) begin
         increment[i] <= '0;
       end
@@ -144,7 +151,7 @@ module pf_registers #(
   // count between its address phase and its last wait state.
   always_ff @(posedge clk) begin
     for (int i = 0; i < COUNTERS; i++) begin
-      if (rst | clear[i]) begin
+      if (reset_local | clear[i]) begin
         part0[i] <= '0;
         part1[i] <= '0;
         part2[i] <= '0;

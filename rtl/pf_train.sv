@@ -15,12 +15,13 @@ module pf_train #(
     input  logic [15:0]                   trn_pc_sig,
     output logic                          trn_ready,
 
-    input  logic                          train_en,
-    input  logic                          walk_en,
-    input  logic [4:0]                    depth_limit,
-    input  logic [2:0]                    degree_limit,
+    input  logic                          register_train_en,
+    input  logic                          register_walk_en,
+    input  logic [4:0]                    register_depth_limit,
+    input  logic [2:0]                    register_degree_limit,
 
     output logic [WALKERS-1:0]            walk_done,
+    output logic [WALKERS-1:0]            walk_matching,
     output logic [WALKERS-1:0][45:0]      walk_trigger,
     output logic [WALKERS-1:0][3:0][15:0] walk_delta,
     output logic [WALKERS-1:0][2:0]       walk_count,
@@ -37,6 +38,32 @@ module pf_train #(
     output logic [3:0]                    count_match,
     output logic [3:0]                    count_conflict
 );
+
+    // Local reset, and the settings copied once more to give the wire from the
+    // register file its own cycle
+    logic       reset_local;
+    logic       train_en;
+    logic       walk_en;
+    logic [4:0] depth_limit;
+    logic [2:0] degree_limit;
+
+    always_ff @(posedge clk) begin
+        reset_local <= rst;
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset_local) begin
+            train_en     <= 1'b1;
+            walk_en      <= 1'b1;
+            depth_limit  <= 5'd16;
+            degree_limit <= 3'd4;
+        end else begin
+            train_en     <= register_train_en;
+            walk_en      <= register_walk_en;
+            depth_limit  <= register_depth_limit;
+            degree_limit <= register_degree_limit;
+        end
+    end
 
     // Intake
     logic        accepted;
@@ -114,7 +141,7 @@ module pf_train #(
     assign start_bank = offer_valid ? offer_bank : held_bank;
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (reset_local) begin
             offer_held <= 1'b0;
         end else begin
             offer_held <= offer_valid & ~walk_start;
@@ -169,6 +196,7 @@ module pf_train #(
             .grant         (grant[w]),
             .read_entry    (read_entry[w]),
             .walk_done     (walk_done[w]),
+            .walk_matching (walk_matching[w]),
             .walk_trigger  (walk_trigger[w]),
             .walk_delta    (walk_delta[w]),
             .walk_count    (walk_count[w]),
@@ -183,7 +211,8 @@ module pf_train #(
 
     assign walker_busy = ~(&walker_idle);
 
-    // Per-cycle counts, registered so that the counters see them from flops
+    // Per-cycle counts. The walkers register their events, so the sums start
+    // from flops and the counts reach the counters one cycle later.
     logic [3:0] link_total;
     logic [3:0] stale_total;
     logic [3:0] match_total;
@@ -203,7 +232,7 @@ module pf_train #(
     end
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (reset_local) begin
             count_event    <= 1'b0;
             count_walk     <= 1'b0;
             count_link     <= '0;

@@ -1,8 +1,9 @@
 // A walker follows one event's chain back through the history ring, one link every
 // two cycles, and matches each returned entry in the cycle after its return, while the
-// next request already goes out unless that entry may complete a match. The take loads the first link and the start state
-// follows a cycle later from the held offer. When the last read that the depth allows
-// cannot match, the walker takes its next walk while that read is still out.
+// next request already goes out unless that entry may complete a match. The take loads
+// the first link and the start state follows a cycle later from the held offer. When
+// the last read that the depth allows cannot match, the walker takes its next walk
+// while that read is still out.
 module pf_walker (
     input  logic             clk,
     input  logic             rst,
@@ -27,18 +28,26 @@ module pf_walker (
 
     // result
     output logic             walk_done,
+    output logic             walk_matching,
     output logic [45:0]      walk_trigger,
     output logic [3:0][15:0] walk_delta,
     output logic [2:0]       walk_count,
     output logic [2:0]       walk_degree,
     input  logic             walk_take,
 
-    // events this cycle
+    // events, one cycle late
     output logic             link_event,
     output logic             stale_event,
     output logic             match_event,
     output logic             conflict_event
 );
+
+    // Local reset, placed with the walker
+    logic reset_local;
+
+    always_ff @(posedge clk) begin
+        reset_local <= rst;
+    end
 
     logic        busy;
     logic        begin_walk;
@@ -47,6 +56,9 @@ module pf_walker (
     logic        check_pending;
     logic        compare_pending;
     logic        request_deferred;
+    logic        final_link;
+    logic        pair_forming;
+    logic [4:0]  links;
 
     logic [45:0] entry_line_addr;
     logic [10:0] entry_link;
@@ -56,8 +68,9 @@ module pf_walker (
     logic [6:0]  expected_epoch;
     logic [45:0] previous_line_addr;
     logic [45:0] difference;
-    logic [4:0]  links;
+    logic [45:0] difference_next;
     logic [4:0]  depth_last;
+    logic [15:0] newest;
 
     // Bank of a link, decoded on the way in to keep it off the request path
     function automatic logic [7:0] bank_of(input logic [5:0] link);
@@ -67,43 +80,35 @@ module pf_walker (
     // Entry check and match, one cycle after the data returns. In the cycle after a
     // take the entry under check, if any, is the last one of the previous walk, so it
     // is only counted.
+    logic checking;
     logic stale;
     logic null_link;
-    logic final_link;
     logic accepted;
     logic matched;
     logic pair_open;
-    logic pair_forming;
     logic stop;
 
-    assign stale      = entry_epoch != expected_epoch;
-    assign null_link  = entry_link == current_index;
-    assign final_link = links == depth_last;
-    assign accepted   = check_pending & ~stale & ~begin_walk;
-    assign stop       = check_pending & ~begin_walk & (stale | null_link | final_link | matched);
+    assign checking        = check_pending & ~begin_walk;
+    assign stale           = entry_epoch != expected_epoch;
+    assign null_link       = entry_link == current_index;
+    assign accepted        = checking & ~stale;
+    assign stop            = checking & (stale | null_link | final_link | matched);
+    assign difference_next = previous_line_addr - entry_line_addr;
 
+    // control
     always_ff @(posedge clk) begin
-        if (rst) begin
-            busy               <= 1'b0;
-            begin_walk         <= 1'b0;
-            walk_done          <= 1'b0;
-            request_pending    <= 1'b0;
-            read_pending       <= 1'b0;
-            check_pending      <= 1'b0;
-            compare_pending    <= 1'b0;
-            request_deferred   <= 1'b0;
-            entry_line_addr    <= '0;
-            entry_link         <= '0;
-            entry_bank         <= '0;
-            entry_epoch        <= '0;
-            current_index      <= '0;
-            expected_epoch     <= '0;
-            previous_line_addr <= '0;
-            difference         <= '0;
-            links              <= '0;
-            depth_last         <= '0;
-            walk_trigger       <= '0;
-            walk_degree        <= '0;
+        if (reset_local) begin
+            busy             <= 1'b0;
+            begin_walk       <= 1'b0;
+            walk_done        <= 1'b0;
+            request_pending  <= 1'b0;
+            read_pending     <= 1'b0;
+            check_pending    <= 1'b0;
+            compare_pending  <= 1'b0;
+            request_deferred <= 1'b0;
+            final_link       <= 1'b0;
+            pair_forming     <= 1'b0;
+            links            <= '0;
         end else begin
             begin_walk       <= take;
             busy             <= take | (busy & ~stop);
@@ -114,44 +119,59 @@ module pf_walker (
             check_pending    <= read_pending & ~stop;
             compare_pending  <= accepted & ~stop;
 
-            // Return
-            entry_line_addr <= read_entry[63:18];
-            entry_epoch     <= read_entry[6:0];
+            // final_link marks the entry in flight or under check as the last that
+            // the depth allows. pair_forming says whether the entry after the one
+            // just accepted can match, judged on the low delta bits, so it may say
+            // yes wrongly but never no. Both are set a cycle ahead of their use.
             if (take) begin
-                entry_link <= start_link;
-                entry_bank <= start_bank;
-            end else if (read_pending) begin
-                entry_link <= read_entry[17:7];
-                entry_bank <= bank_of(read_entry[12:7]);
+                links        <= '0;
+                final_link   <= depth_limit == 5'd1;
+                pair_forming <= 1'b0;
+            end else if (accepted) begin
+                links        <= links + 5'd1;
+                final_link   <= (links + 5'd1) == depth_last;
+                pair_forming <= (links != 5'd0) & (difference_next[15:0] == newest);
             end
+        end
+    end
 
-            // Accepted entry: step back and start its subtraction
-            if (accepted) begin
-                links              <= links + 5'd1;
-                previous_line_addr <= entry_line_addr;
-                difference         <= previous_line_addr - entry_line_addr;
-                current_index      <= entry_link;
-                expected_epoch     <= (entry_link < current_index) ? entry_epoch : entry_epoch - 7'd1;
-            end
+    // data, written before it is read
+    always_ff @(posedge clk) begin
+        entry_line_addr <= read_entry[63:18];
+        entry_epoch     <= read_entry[6:0];
+        difference      <= difference_next;
+        if (take) begin
+            entry_link <= start_link;
+            entry_bank <= start_bank;
+        end else if (read_pending) begin
+            entry_link <= read_entry[17:7];
+            entry_bank <= bank_of(read_entry[12:7]);
+        end
 
-            // Start: limits and first link with the take, the rest from the held offer
-            if (take) begin
-                links         <= '0;
-                depth_last    <= depth_limit - 5'd1;
-                walk_degree   <= degree_limit;
-                current_index <= start_link;
-            end
-            if (begin_walk) begin
-                expected_epoch     <= start_epoch;
-                previous_line_addr <= start_trigger;
-                walk_trigger       <= start_trigger;
-            end
+        // Step back. A stale entry ends the walk, so these need not wait for the
+        // epoch check.
+        if (checking) begin
+            previous_line_addr <= entry_line_addr;
+            current_index      <= entry_link;
+            expected_epoch     <= (entry_link < current_index) ? entry_epoch : entry_epoch - 7'd1;
+        end
+
+        // Start: limits and first link with the take, the rest from the held offer
+        if (take) begin
+            depth_last    <= depth_limit - 5'd1;
+            walk_degree   <= degree_limit;
+            current_index <= start_link;
+        end
+        if (begin_walk) begin
+            expected_epoch     <= start_epoch;
+            previous_line_addr <= start_trigger;
+            walk_trigger       <= start_trigger;
         end
     end
 
     pf_delta_match u_match (
         .clk           (clk),
-        .rst           (rst),
+        .rst           (reset_local),
         .start         (begin_walk),
         .check         (accepted),
         .check_position(links),
@@ -161,7 +181,7 @@ module pf_walker (
         .difference    (difference),
         .matched       (matched),
         .pair_open     (pair_open),
-        .pair_forming  (pair_forming),
+        .newest        (newest),
         .count         (walk_count),
         .follow        (walk_delta)
     );
@@ -171,14 +191,28 @@ module pf_walker (
     assign idle = ~busy & ~walk_done;
     assign free = idle | (read_pending & final_link & ~pair_forming) | (check_pending & final_link & ~pair_open & ~begin_walk);
 
+    // Replay chooses its next walker a cycle ahead, so it is told of a possible
+    // match while the entry is still under check.
+    assign walk_matching = checking & pair_open;
+
     assign request      = request_pending;
     assign request_link = entry_link;
     assign request_bank = entry_bank;
 
+    // events
     // A request dropped in this cycle is not a conflict
-    assign link_event     = check_pending & ~stale;
-    assign stale_event    = check_pending & stale;
-    assign match_event    = accepted & matched;
-    assign conflict_event = request_pending & ~grant & ~stop;
+    always_ff @(posedge clk) begin
+        if (reset_local) begin
+            link_event     <= 1'b0;
+            stale_event    <= 1'b0;
+            match_event    <= 1'b0;
+            conflict_event <= 1'b0;
+        end else begin
+            link_event     <= check_pending & ~stale;
+            stale_event    <= check_pending & stale;
+            match_event    <= accepted & matched;
+            conflict_event <= request_pending & ~grant & ~stop;
+        end
+    end
 
 endmodule
