@@ -73,3 +73,18 @@ export GREENSTONE_PLACE_REPORT = $(REPORTS_DIR)/3_3_place_checks.rpt
 # Timing repair
 export HOLD_SLACK_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Clock tree
+# Our trunk feeds eight taps, and the tree builder makes the leaves under them.
+export GREENSTONE_TRUNK_CELL = BUFx12f_ASAP7_75t_L
+export GREENSTONE_TRUNK_REPEAT = 60
+export GREENSTONE_TREE_OFFSETS = 94 47 23.5
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(GREENSTONE_SCRIPTS)/pre_cts.tcl
+export POST_CTS_TCL = $(GREENSTONE_SCRIPTS)/post_cts.tcl
+
+# Routing
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(GREENSTONE_SCRIPTS)/pre_final_report.tcl

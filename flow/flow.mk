@@ -17,11 +17,16 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: synth floorplan place synth-count flow-clean
 
+STAMPS = bash $(FLOW_ROOT)/scripts/flow_stamps.sh
+
 synth:
+	$(STAMPS) check $(FLOW_RESULTS)
 	$(ORFS) synth
+	$(STAMPS) record $(FLOW_RESULTS) synth
 
 floorplan: synth
 	$(ORFS) floorplan
+	$(STAMPS) record $(FLOW_RESULTS) floorplan
 
 place: floorplan
 	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -29,6 +34,7 @@ place: floorplan
 	  PLACE_IMAGE_PNG=$(FLOW_WORK)/3_3_place_gp.png \
 	  openroad -exit -no_init $(FLOW_ROOT)/flow/scripts/place_image.tcl > $(FLOW_WORK)/3_3_place_image.log 2>&1
 	test -s $(FLOW_WORK)/3_3_place_gp.png
+	$(STAMPS) record $(FLOW_RESULTS) place
 
 # Trial synthesis for the walker count
 SYNTH_COUNT_WALKERS = 3 4 5 6
@@ -49,9 +55,14 @@ flow-clean:
 FLOORPLAN_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 FLOORPLAN_CONFIG ?= $(FLOW_ROOT)/flow/config.mk
 
-.PHONY: check-floorplan
+.PHONY: check-floorplan check-floorplan-bad
 check-floorplan:
 	FLOORPLAN_ODB=$(FLOORPLAN_ODB) FLOORPLAN_CONFIG=$(FLOORPLAN_CONFIG) \
+	  openroad -exit -no_init -threads 1 $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+# The same database against settings it does not meet: the check must fail.
+check-floorplan-bad:
+	! FLOORPLAN_ODB=$(FLOORPLAN_ODB) FLOORPLAN_CONFIG=$(FLOW_ROOT)/tests/cases/floorplan_bad.mk \
 	  openroad -exit -no_init -threads 1 $(FLOW_ROOT)/scripts/check_floorplan.tcl
 
 # Resizer stage and its timing report
@@ -59,3 +70,25 @@ check-floorplan:
 resize: place
 	$(ORFS) $(FLOW_RESULTS)/3_4_place_resized.odb
 	$(ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/resized_report.tcl run > $(FLOW_WORK)/3_4_resized_report.log 2>&1
+	$(STAMPS) record $(FLOW_RESULTS) resize
+
+# Clock tree, routing and GDS, a database saved at each stage
+.PHONY: cts route final
+
+cts: resize
+	$(ORFS) $(FLOW_RESULTS)/4_1_cts.odb
+	$(STAMPS) record $(FLOW_RESULTS) cts
+
+route: cts
+	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) $(FLOW_RESULTS)/5_route.odb
+	$(STAMPS) record $(FLOW_RESULTS) route
+
+final: route
+	$(ORFS) $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) $(FLOW_RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen PLACE_IMAGE_ODB=$(FLOW_RESULTS)/6_final.odb \
+	  PLACE_IMAGE_PNG=$(FLOW_WORK)/6_final.png \
+	  openroad -exit -no_init $(FLOW_ROOT)/flow/scripts/place_image.tcl > $(FLOW_WORK)/6_final_image.log 2>&1
+	test -s $(FLOW_WORK)/6_final.png
+	$(STAMPS) record $(FLOW_RESULTS) final

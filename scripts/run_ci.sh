@@ -1,35 +1,60 @@
 #!/usr/bin/env bash
 # CI steps with a pass/fail tally
+#
+# The function checks and the flow run side by side, each with its own
+# threads, and every step keeps its own log.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+rm -f build/ci/*.status
 
 step() {
     local name=$1
     shift
     local log=build/ci/$name.log
     local start=$SECONDS
-    echo "== $name: $*"
     if "$@" >"$log" 2>&1; then
+        echo "pass $((SECONDS - start))" >build/ci/$name.status
+    else
+        echo "FAIL $((SECONDS - start))" >build/ci/$name.status
+    fi
+}
+
+function_steps() {
+    step function make bench JOBS=6
+    step mutants make mutants JOBS=6
+    step coverage make coverage JOBS=6
+}
+
+flow_steps() {
+    step place make place FLOW_CORES=8
+    step early make early JOBS=4
+    step floorplan make check-floorplan
+    step floorplan_bad make check-floorplan-bad
+}
+
+function_steps &
+function_pid=$!
+flow_steps &
+flow_pid=$!
+wait $function_pid $flow_pid
+
+passed=0
+failed=0
+failures=()
+for name in function mutants coverage place early floorplan floorplan_bad; do
+    log=build/ci/$name.log
+    read -r verdict seconds <build/ci/$name.status 2>/dev/null || { verdict=FAIL; seconds=0; }
+    echo "== $name: $verdict ($seconds s)"
+    if [ "$verdict" = pass ]; then
         passed=$((passed + 1))
-        echo "   pass ($((SECONDS - start)) s)"
     else
         failed=$((failed + 1))
         failures+=("$name")
-        echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
         tail -n 40 "$log" | sed 's/^/   | /'
     fi
     grep -E "^SIGNOFF |FIGURE|^(pass|FAIL|fail|open|note)" "$log" | tail -n 60 | sed 's/^/   > /' || true
-}
-
-step function make bench
-step mutants make mutants
-step place make place
-step early make early
-step floorplan make check-floorplan
+done
 
 echo
 [ ${#failures[@]} -gt 0 ] && echo "failed steps: ${failures[*]}"

@@ -45,3 +45,26 @@ name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.445]
+
+# Crossings between clk_l2 and hclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request", "u_ahb_target.acknowledge"]
+reason = "request and acknowledge levels of the four-phase bridge, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_l2_n"]
+to = ["u_l2_reset.stage1"]
+modes = ["func"]
+reason = "asynchronous reset pin into its two-flop synchronizer, asserted and released on clk_l2 edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ahb_slave.settle[0]", "u_ahb_target.running"]
+reason = "each domain's reset state, seen by the other domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_word", "u_ahb_slave.request_write", "u_ahb_slave.request_wdata", "u_ahb_target.acknowledge_rdata"]
+reason = "held address, write flag, write data and read data, stable while the synchronized level that loads them is high"

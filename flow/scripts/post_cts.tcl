@@ -1,0 +1,22 @@
+# After the tree: port budgets against the built tree, then timing repair
+
+# The SDC counts port budgets from the mean clock arrival once the tree is
+# built, so it is read again here. SDC_FILE is no longer set at this stage.
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+source $::env(GREENSTONE_SDC)
+estimate_parasitics -placement
+
+report_clock_skew -clock clk_l2
+report_clock_min_period
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
