@@ -9,6 +9,8 @@ JOBS ?= 8
 all: place
 
 -include flow/flow.mk
+-include scripts/sim_checks.mk
+-include scripts/layout_checks.mk
 
 # Function
 lock:
@@ -31,6 +33,13 @@ early:
 ci:
 	bash scripts/run_ci.sh
 
-# Full sign-off
-signoff:
-	$(SIGNOFF) -j $(JOBS)
+# Full sign-off: the flow to GDS, the sign-off command, then our own checks
+.PHONY: signoff-run own-checks
+signoff: final
+	bash scripts/run_signoff.sh
+
+signoff-run:
+	$(SIGNOFF) --out build/signoff/full -j $(JOBS)
+
+own-checks:
+	bash scripts/run_signoff.sh --own

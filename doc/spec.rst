@@ -374,9 +374,12 @@ The core is long and thin, long side east-west, between 5:1 and 6:1 at 54%
 utilization. The twelve macros sit in one row flush with the south edge, the
 index ways at the west end of the row and the history banks in four mirrored
 pairs, so that the pin edges of a pair face each other across a channel of at
-least 14 um. Walkers, arbiters and the return crossbar are held by a placement
-region over the middle of the history row, about 80 um wide, which bounds the
-worst bank-to-walker wire near 160 um.
+least 14 um. Walkers, arbiters and the return crossbar are left to the
+timing-driven placer, which puts them over the middle of the history row and
+keeps the worst bank-to-walker wire near 160 um. We tried a placement region
+for them and dropped it, because the global placer does not keep a region's
+members off the macros inside the region's box and legalization then has to
+move thousands of cells off the banks.
 
 =========================  ======================================================
 edge                       pins

@@ -24,6 +24,8 @@ function_steps() {
     step function make bench JOBS=6
     step mutants make mutants JOBS=6
     step coverage make coverage JOBS=6
+    step four_state make four-state
+    step four_state_bad make four-state-bad
 }
 
 flow_steps() {
@@ -31,6 +33,7 @@ flow_steps() {
     step early make early JOBS=4
     step floorplan make check-floorplan
     step floorplan_bad make check-floorplan-bad
+    step scan_shift make scan-shift SCAN_ODB=build/flow/results/asap7/greenstone_pf/base/3_3_place_gp.odb
 }
 
 function_steps &
@@ -42,7 +45,7 @@ wait $function_pid $flow_pid
 passed=0
 failed=0
 failures=()
-for name in function mutants coverage place early floorplan floorplan_bad; do
+for name in function mutants coverage four_state four_state_bad place early floorplan floorplan_bad scan_shift; do
     log=build/ci/$name.log
     read -r verdict seconds <build/ci/$name.status 2>/dev/null || { verdict=FAIL; seconds=0; }
     echo "== $name: $verdict ($seconds s)"
