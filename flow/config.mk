@@ -65,6 +65,7 @@ export PRE_IO_PLACEMENT_TCL = $(GREENSTONE_SCRIPTS)/pin_placement.tcl
 export PLACE_PINS_ARGS = -exclude bottom:* -exclude right:*
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(GREENSTONE_SCRIPTS)/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(GREENSTONE_SCRIPTS)/pre_detail_place.tcl
 export GREENSTONE_SCAN_ORDER = $(RESULTS_DIR)/scan_chains.txt
 export GREENSTONE_PLACE_REPORT = $(REPORTS_DIR)/3_3_place_checks.rpt
 
