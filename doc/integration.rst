@@ -9,8 +9,9 @@ what chip integration needs to place, clock, power and time it. Figures marked
 Hand-off views
 --------------
 
-``make views`` builds every view from the routed design into ``build/views/``.
-No routed pass has been done yet, so none of them exists today.
+The first routed pass gives the layout (``build/flow/results/asap7/greenstone_pf/base/6_final.gds``)
+and the routed database beside it. The other views below are planned for the
+hand-off and have no make target yet.
 
 ==============  ===========  ==================================================
 view            format       corners or modes

@@ -392,7 +392,16 @@ east                       none
 
 The core size follows from the synthesised area with flops counted as scan
 flops. Macro area is 7,022 um2 (eight 16.72 x 42 um and four 8.36 x 42 um).
-With about 7,000 um2 of cells the core is about 376 x 68 um.
+At RTL freeze synthesis gives 39,800 cells of 5,252.4 um2, or 5,734.8 um2 with
+every flop counted as its SDFHx1 scan twin. The outline at 54% utilization and
+an aspect of 5.5 follows from that:
+
+* core area (5,734.8 + 7,022.4) / 0.54 = 23,624.4 um2;
+* width sqrt(23,624.4 x 5.5) = 360.46 um, rounded up to the 0.054 um site,
+  360.504 um;
+* height 23,624.4 / 360.504 = 65.53 um, rounded up to the 0.27 um row,
+  65.610 um (243 rows), so the core is 360.504 x 65.610 um (5.49:1);
+* die 364.824 x 69.930 um, with 2.16 um between core and die on every side.
 
 Signal routing uses M1 to M7. M8 and M9 carry power only.
 
@@ -439,6 +448,13 @@ power-virus power. Because static drop is linear in current this is held as
 and 0.6 mW for each 256x32 macro on top of their Liberty power.
 
 SLVT cells are at most 25% of instances.
+
+RTL freeze
+----------
+
+The RTL is frozen at the timing pass that closed placed timing (+81.4 ps
+after the resizer at SS, run place_w6u). Later RTL changes need a reason from
+a report, a review finding or a failing test.
 
 Known limitations
 -----------------

@@ -74,7 +74,10 @@ export HOLD_SLACK_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Clock tree
-# Our trunk feeds eight taps, and the tree builder makes the leaves under them.
+# Our trunk would feed eight taps, with the tree builder making the leaves
+# under them, but the tree builder skips every tap net (CTS-0105, a net that
+# already has a clock buffer), so it builds the whole tree from the ports.
+export GREENSTONE_CLOCK_TRUNK = 0
 export GREENSTONE_TRUNK_CELL = BUFx12f_ASAP7_75t_L
 export GREENSTONE_TRUNK_REPEAT = 60
 export GREENSTONE_TREE_OFFSETS = 94 47 23.5

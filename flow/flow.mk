@@ -85,8 +85,9 @@ route: cts
 	$(STAMPS) record $(FLOW_RESULTS) route
 
 final: route
-	$(ORFS) $(FLOW_RESULTS)/6_final.odb
-	$(ORFS) $(FLOW_RESULTS)/6_final.gds
+	$(ORFS) finish
+	test -s $(FLOW_RESULTS)/6_final.odb
+	test -s $(FLOW_RESULTS)/6_final.gds
 	QT_QPA_PLATFORM=offscreen PLACE_IMAGE_ODB=$(FLOW_RESULTS)/6_final.odb \
 	  PLACE_IMAGE_PNG=$(FLOW_WORK)/6_final.png \
 	  openroad -exit -no_init $(FLOW_ROOT)/flow/scripts/place_image.tcl > $(FLOW_WORK)/6_final_image.log 2>&1

@@ -16,7 +16,7 @@ stages=(synth floorplan place resize cts route final)
 
 inputs() {
     case $1 in
-        synth) echo rtl/*.sv flow/config.mk flow/flow.mk constraints/greenstone_pf_func.sdc ;;
+        synth) echo rtl/*.sv flow/config.mk constraints/greenstone_pf_func.sdc ;;
         floorplan) echo flow/scripts/{floorplan_outline,cell_area,scan_common,scan_swap,macro_placement,power_grid}.tcl ;;
         place) echo flow/scripts/{pin_placement,post_global_place,scan_stitch,place_checks,place_report,place_image}.tcl ;;
         resize) echo flow/scripts/{resized_report,pre_detail_place}.tcl ;;

@@ -57,6 +57,15 @@ foreach pin $sinks {
   lappend tap_sinks($best) $pin
 }
 
+# insert_buffer may add a suffix to the names it is given, so each new
+# buffer is found from its loads.
+proc trunk_buffer { load_pin } {
+  set net [get_nets -of_objects $load_pin]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  set inst [get_full_name [$driver instance]]
+  return [list [get_pins $inst/A] [get_full_name $net]]
+}
+
 # Taps
 set tap_nets {}
 set index 0
@@ -65,8 +74,9 @@ foreach x $tap_x {
   puts [format "clock tap %d at x %.1f um: %d sinks" $index $x [llength $tap_sinks($x)]]
   insert_buffer -buffer_cell $trunk_cell -net clk_l2 -load_pins $tap_sinks($x) \
     -location [list $x $trunk_y] -buffer_name clk_l2_tap_$index -net_name clk_l2_tap_$index
-  lappend tap_nets clk_l2_tap_$index
-  lappend level_pins [get_pins clk_l2_tap_$index/A]
+  lassign [trunk_buffer [lindex $tap_sinks($x) 0]] input net
+  lappend tap_nets $net
+  lappend level_pins $input
   incr index
 }
 
@@ -84,7 +94,7 @@ foreach offset [lreverse $tree_offsets] {
     insert_buffer -buffer_cell $trunk_cell -net clk_l2 -load_pins [list $left_pin $right_pin] \
       -location [list $x $trunk_y] -buffer_name $name -net_name $name
     lappend next_positions $x
-    lappend next_pins [get_pins $name/A]
+    lappend next_pins [lindex [trunk_buffer $left_pin] 0]
     incr index
   }
   set positions $next_positions
@@ -100,7 +110,7 @@ for {set step [expr {$steps - 1}]} {$step > 0} {incr step -1} {
   set name clk_l2_trunk_$step
   insert_buffer -buffer_cell $trunk_cell -net clk_l2 -load_pins [list $load_pin] \
     -location [list $x $trunk_y] -buffer_name $name -net_name $name
-  set load_pin [get_pins $name/A]
+  set load_pin [lindex [trunk_buffer $load_pin] 0]
 }
 
 # The tree builder makes the leaves under each tap, and hclk's small tree.

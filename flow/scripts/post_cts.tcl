@@ -7,7 +7,6 @@ set ::clock_tree_built 1
 source $::env(GREENSTONE_SDC)
 estimate_parasitics -placement
 
-report_clock_skew -clock clk_l2
 report_clock_min_period
 report_worst_slack -max
 report_worst_slack -min
