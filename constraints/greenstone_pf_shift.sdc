@@ -56,3 +56,14 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks hclk] -to $l2_synchro
 set_false_path -hold -from [get_clocks hclk] -to $l2_synchronizers
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_l2] -to $ahb_synchronizers
 set_false_path -hold -from [get_clocks clk_l2] -to $ahb_synchronizers
+
+# Bridge data
+# The held words cross between the clocks as in the functional mode and take
+# the same bound. While scan_en is high the receiving flops load their scan
+# input, so these D pins capture nothing in shift.
+set held_request [get_cells -hierarchical {u_ahb_slave/request_word* u_ahb_slave/request_write* u_ahb_slave/request_wdata*}]
+set_max_delay 1111 -ignore_clock_latency -from $held_request -to [get_clocks clk_l2]
+set_false_path -hold -from $held_request -to [get_clocks clk_l2]
+set held_read [get_cells -hierarchical u_ahb_target/acknowledge_rdata*]
+set_max_delay 1111 -ignore_clock_latency -from $held_read -to [get_clocks hclk]
+set_false_path -hold -from $held_read -to [get_clocks hclk]

@@ -68,3 +68,19 @@ reason = "each domain's reset state, seen by the other domain through a two-flop
 scheme = "qualified"
 from = ["u_ahb_slave.request_word", "u_ahb_slave.request_write", "u_ahb_slave.request_wdata", "u_ahb_target.acknowledge_rdata"]
 reason = "held address, write flag, write data and read data, stable while the synchronized level that loads them is high"
+
+# AHB-Lite inputs that the register port does not need
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "hmastlock"]
+reason = "the register port answers every word access alike, so burst type, protection and lock are ignored, as AHB-Lite allows a slave to do"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "only htrans[1] separates an active transfer (NONSEQ, SEQ) from IDLE and BUSY, and NONSEQ and SEQ are served alike"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "every writable field lies in hwdata[7:0] (CTRL, DEPTH and DEGREE); the counters are read-only"

@@ -9,64 +9,67 @@ prefetches within the 4 KB page. It is one flat block on ASAP7 with twelve SRAM
 macros, clocked at 900 MHz (`clk_l2`) with an AHB-Lite register port on
 `hclk`, and the chip carries 128 copies.
 
-![Placed layout](runs/place_w6s.png)
+![Routed layout](runs/route_w6u.png)
 
-The picture is the global placement of run place_w6s (see runs/): the macro
-row on the south edge, index ways at the west end, history banks in mirrored
-pairs, and the walker region, with replay, shaded over the middle of the
-history row.
+The picture is the routed block of run route_w6u (see runs/): the macro row on
+the south edge, index ways at the west end, history banks in mirrored pairs,
+the walkers over the middle of the history row and the filter and issue queue
+at the east end.
 
-**Status: not signed off.** The design is at the trial-netlist stage: RTL,
-testbench and constraints are in, and the flow runs through global placement.
-Placed timing misses by 315 ps at SS after the resizer (run place_w6s), on
-walker logic, the event counts and the fanout of the synchronized reset; the record names the next RTL changes. Clock tree,
-routing, GDS and the full sign-off run are not done yet. Every known miss
-stands in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen (see the specification, section
+RTL freeze). The first full pass runs from synthesis to a routed, filled
+database and GDS, and one whole `signoff run` has been made on it in both
+modes (`func`, `shift`) at SS, TT and FF. Setup is met in both modes, the
+router leaves no violation and DRC, LVS, crossings and equivalence pass. The
+open items are listed below and in `signoff/pending`, each with its figure.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk_l2 | 1.111 ns at SS, 5% OCV | WNS -314.6 ps after the resizer, -762.1 ps at global placement (missed, see runs/place_w6s.rst) | place_w6s, 4876ca9 |
-| hclk | 4.0 ns | no violating path after global placement | place_w6s, 4876ca9 |
-| training rate | at least 500 events per 1,000 cycles | 500 | bench test=workload, ba25c9d |
-| full-depth walks, chains laid out free of conflicts | one per 8 cycles with four walkers | 125.0 per 1,000 cycles (four walkers); 184.9 with six | bench test=chains, ba25c9d |
-| +1 stream, four prefetches before the next miss 20 cycles on | yes | fourth prefetch 17 to 18 cycles after the miss | bench test=replay, ba25c9d |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | signoff --only mutants, ba25c9d |
-| instances | about 50,000 | 40,215 placed at 6 walkers, before clock tree and hold buffers | place_w6s, 4876ca9 |
-| outline | 5:1 to 6:1, long side east-west | 367.9 x 67.0 um core (5.49:1) | place_w6s, 4876ca9 |
-| utilization | 54% | 52.8% | place_w6s, 4876ca9 |
-| SLVT share | at most 25% of instances | 0% | place_w6s, 4876ca9 |
-| skew | 80 ps on clk_l2 | not measured (no clock tree yet) | |
-| static IR drop | 3% at 1.25 x virus power | not measured (no routed grid yet) | |
-| routing layers | signals M1 to M7, M8 and M9 power only | set in the flow, not routed yet | |
+| clk_l2 setup | 1.111 ns at SS, 5% OCV | WNS +42.4 ps at SS, extracted (sign-off) | route_w6u, 32ae433 |
+| hold, `func` | no miss at any corner | -17.1 ps at SS on one path (`scan_in[5]` to a scan input) | route_w6u, 32ae433 |
+| hold, `shift` | no miss at any corner | -216 ps on 21 bridge crossings, whose exception the shift constraints lacked; fixed in the constraints, not yet run again | route_w6u, 32ae433 |
+| placed timing | no worse than -56 ps at SS | +81.4 ps after the resizer, -108.7 ps at global placement | place_w6u, 7db35ff |
+| clk_l2 skew, every sink | at most 80 ps at SS and FF | 49.1 ps at SS, 54.1 ps at FF | route_w6u, own check `make skew` |
+| clock slew at the SRAM clock pins | Liberty's 320 ps, 60 ps for clocks | 384 to 408 ps at the twelve SRAM clock gates' outputs (missed) | route_w6u |
+| training rate | at least 500 events per 1,000 cycles | 500 | bench test=workload |
+| instances | about 50,000 | 48,467 (44,893 cells, 3,562 taps, 12 macros; fill aside) | route_w6u |
+| outline | 5:1 to 6:1, long side east-west | core 360.5 x 65.6 um (5.49:1), die 364.8 x 69.9 um | place_w6u |
+| utilization | 54% | 56.4% routed, 53.9% placed | route_w6u, own check `make utilization` |
+| SLVT share | at most 25% of instances | 0.08% (35 cells) | route_w6u, own check `make slvt` |
+| routing | signals M1 to M7, no violation | 0 violations after detailed routing, no global-route overflow | route_w6u |
+| static IR drop | 2.4% at the virus power, worst bump offset | see runs/route_w6u.rst | route_w6u |
+| scan | 16 chains, shift through every chain | 15 chains of 433 to 434 flops on clk_l2, one of 63 on hclk; shift simulation passes | route_w6u, own check `make scan-shift` |
+| four-state reset | no unknown control output after reset | passes | own check `make four-state` |
+| coverage | 90% of lines and branches | 99.7% lines, 99.6% branches | `make coverage` |
+| mutants | 85% caught, 90% in control | 26 of 30, 19 of 20 in control | `make mutants` |
 
-Coverage was not run in CI yet. The walker count is 6, the accepted value
-nearest the planned 50,000 instances (trial synthesis in runs/place_w4.rst).
+The walker count is 6, the accepted value nearest the planned 50,000
+instances (trial synthesis in runs/place_w4.rst). The design is flat, so there
+is no flat timing across a hierarchy to check.
 
 ## Building and testing
 
 The tools are those installed on the build machine: OpenROAD-flow-scripts
-(`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout,
+(`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout,
 and the machine's `signoff` command, which is the project's sign-off. Only a
 run of `signoff` that ends in SIGNOFF PASS counts as signed off. The project
 writes no check of its own where `signoff` makes one.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench and mutants through `signoff`, the flow through global placement, `signoff --early` on the placed database, and the floorplan check |
-| `make bench` | `signoff run --only lock,design,bench` |
-| `make synth`, `make floorplan`, `make place` | the flow, one saved database a stage, under `build/flow/` |
-| `make resize` | the resizer stage after placement, and its timing report |
-| `make synth-count` | trial synthesis at 3 to 6 walkers |
+| `make ci` | the test command: bench, mutants, coverage and the four-state simulation through `signoff` and Icarus, and beside them the flow through global placement, `signoff --early` on the placed database, the floorplan check and the scan shift simulation |
+| `make bench`, `make mutants`, `make coverage` | `signoff run --only` for each |
+| `make synth`, `floorplan`, `place`, `resize`, `cts`, `route`, `final` | the flow, one saved database a stage, under `build/flow/`; a stage is rebuilt only when its inputs' content changes |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | placed design and flow settings against the floorplan and scan targets |
-| `make signoff` | the full sign-off run (not yet possible: no routed database) |
+| `make signoff` | the flow to GDS, the whole `signoff run`, then our own checks |
+| `make own-checks` | our own checks alone on the final database |
+| `make skew`, `utilization`, `slvt`, `ir-offsets`, `scan-shift`, `four-state` | each own check; each has a `-bad` target that must fail on its bad input from `tests/cases/` |
 
 `build/` may be a link to a cache folder; every result rebuilds from the
 committed files.
-
-The design is flat, so there is no flat timing across a hierarchy to check.
 
 ## Layout of the repository
 
@@ -74,11 +77,11 @@ The design is flat, so there is no flat timing across a hierarchy to check.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `greenstone_pf` |
 | `model/` | reference model used by the testbench |
-| `tb/` | self-checking testbench, and corrected SRAM models under `tb/models/` |
+| `tb/` | self-checking testbench, the four-state bench, corrected SRAM models and our clock-gate model under `tb/models/` |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS configuration and our own Tcl hooks |
-| `scripts/` | own checks and the CI step runner |
+| `scripts/` | own checks, the CI and sign-off step runners, stage stamps |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and records |
-| `tests/cases/` | inputs written for our own checks |
+| `tests/cases/` | bad inputs for our own checks |
