@@ -7,8 +7,9 @@ failing case, and the specification now carries each fix. A second review of
 the plan added R2-1 and R2-2.
 
 Bench tests are named by their run (``test=replay``), and flow runs by their
-record in runs/. Every bench run named below passes on the RTL of commit
-ba25c9d. The clock tree, routing, power and IR runs have not been done yet.
+record in runs/. Every bench run named below passes on the frozen RTL of
+commit edde08a. The clock tree, routing, power and IR figures come from the
+first routed pass, run route_w6u.
 
 Findings
 --------
@@ -100,7 +101,10 @@ Findings
        included, to one target latency.
      - clock tree run: skew over every clk_l2 sink at SS and FF, and port
        registers against the mean arrival
-     - planned with the first clock tree
+     - skew over every sink 49.1 ps at SS and 54.1 ps at FF, port registers
+       within 12 ps of the mean (route_w6u). The tree comes from the tree
+       builder, not the planned trunk, which it skipped (CTS-0105, runs
+       cts_trunk).
    * - DR-8
      - The fakeram Liberty charges 1.345 pJ on every clock edge, enabled or
        not, which is about 2.4 mW for a macro clocked every cycle. The sign-off
@@ -110,7 +114,8 @@ Findings
        access. The grid is sized on the sign-off total.
      - power report of the virus run, with macro power per instance, before
        the grid is sized
-     - planned with the first routed pass
+     - 38.3 mW at SS in the workload run on the routed netlist, 23.0 mW of it
+       in the macros (route_w6u). The grid was not resized from it.
    * - DR-9
      - Two interleaved arrays put the rails' bumps 35 um apart, and over a
        68 um block each rail's feed depends on where the chip's array falls.
@@ -118,7 +123,9 @@ Findings
      - IR drop is signed off at the worst of several array offsets. The
        per-rail arrays first proposed here were replaced by the R2-1 fix.
      - IR analysis at each bump offset, worst one reported
-     - planned with the first routed pass
+     - missed: worst 3.89% on VSS at the offset of 25 um in x and y, where
+       the west end is far from every VSS pad and each pad meets one M8 to M9
+       via (route_w6u)
    * - R2-1
      - IR sign-off counted twice the bumps that a 50 um pitch gives. With each
        rail on its own 50 um array and VSS offset by 25 um, neighbouring bumps
@@ -129,7 +136,7 @@ Findings
        checked over the pattern's full repeat (0, 25, 50 and 75 um in x, 0 and
        25 um in y).
      - IR analysis at each bump offset
-     - planned with the first routed pass (the power grid comes with it)
+     - run at all eight offsets, worst 3.89% against 2.4% (route_w6u)
    * - R2-2
      - An asynchronous assertion of ``rst_l2_n`` changed ``trn_ready`` and
        ``pf_valid`` between clock edges, into the setup window of the L2's
@@ -158,21 +165,25 @@ Findings
      - Hold buffers on the SRAM inputs, about 40 ps of the request half at SS,
        are in the budget.
      - clock tree run, hold at FF
-     - planned with the first clock tree
+     - passes: no SRAM input misses hold at SS, TT or FF after 5,551 hold
+       buffers (route_w6u)
    * - L-3
      - The SDFH scan-input checks apply only with SE high, so functional hold
        repair leaves them open.
      - low
      - Hold is repaired in shift mode as well as functional mode.
      - clock tree run, hold in shift mode
-     - planned with the first clock tree
+     - shift hold misses on ``scan_in[5]`` (-17.1 ps) in both modes, where
+       the stitched chain meets the port without a buffer; the other shift
+       misses were missing exceptions (route_w6u)
    * - L-4
      - An SRAM clock pin loads 25 fF.
      - low
      - Each pin is driven by its own clock gate (DR-8), within the 60 ps clock
        slew limit.
      - clock tree run, clock slew
-     - planned with the first clock tree
+     - missed: each ICGx1 drives its SRAM clock pin at 384 to 408 ps, over
+       the SRAM's 320 ps limit (route_w6u); the gates are to be sized up
    * - L-5
      - A core sized from the pre-scan netlist comes out too small.
      - low

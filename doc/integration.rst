@@ -3,8 +3,9 @@ greenstone-pf integration notes
 
 greenstone-pf is the L2 delta-correlation prefetcher of one core, a flat ASAP7
 block with twelve SRAM macros that the chip places 128 times. These notes give
-what chip integration needs to place, clock, power and time it. Figures marked
-*target* have not been measured on a routed block yet.
+what chip integration needs to place, clock, power and time it. Measured
+figures come from the first routed pass (run route_w6u), which is not signed
+off. Figures marked *target* have not been measured yet.
 
 Hand-off views
 --------------
@@ -31,8 +32,8 @@ therefore an estimate.
 Outline and routing layers
 --------------------------
 
-The core is about 376 x 68 um (*target*, 5.5:1, long side east-west, 54%
-utilization). The twelve macros sit in one row along the south edge. Signals
+The core is 360.5 x 65.6 um and the die 364.8 x 69.9 um (5.49:1, long side
+east-west, 54% utilization at the floorplan, 56.4% routed). The twelve macros sit in one row along the south edge. Signals
 and clocks are routed on M1 to M7. M8 and M9 carry power straps alone.
 
 The south edge faces the L2 data arrays and carries no pins. The east edge has
@@ -139,8 +140,8 @@ Skew over every clk_l2 sink, SRAM clock pins included, is held within 80 ps at
 SS and FF. The registers on port paths lie within 56 ps (5% of the period) of the mean clock
 arrival, and the port budgets count from that mean. For the chip this means
 the block behaves as if its port registers were clocked at one insertion delay,
-which the Liberty model carries. The insertion delay itself is a *target* until
-the first clock tree is built.
+which the Liberty model carries. The clk_l2 insertion delay of the first
+routed pass is 338 to 387 ps at SS and 184 to 238 ps at FF.
 
 Both clocks must run during a reset, because the registers use synchronous
 resets.
@@ -210,8 +211,11 @@ The block holds static drop to 3% per rail at 1.25 times the power-virus power,
 which is 18.9 mV at 0.63 V. Because static drop is linear in current this is
 checked as 2.4% (15.1 mV) at the virus power. That 3% is this block's share of
 the supply budget. In the chip the drops of the levels add, so the chip's own
-grid and the package drop come on top of it and must fit in what remains. The
-virus power and the measured drop are *targets* until the first routed pass.
+grid and the package drop come on top of it and must fit in what remains. In
+the first routed pass the workload run gives 38.3 mW at SS, and the worst
+offset (25 um in x and y) drops 3.89% on VSS, so the grid does not yet meet
+the share. The SRAM power is an estimate, because the macros have a typical
+view only.
 
 Besides the macros' Liberty power, the power analysis counts 1.0 mW for each of
 the eight ``fakeram_256x64`` and 0.6 mW for each of the four
@@ -220,7 +224,7 @@ the eight ``fakeram_256x64`` and 0.6 mW for each of the four
 128 copies
 ----------
 
-Every figure of the block is paid 128 times on the chip. At the *target*
-outline the cores alone take about 3.27 mm2 (128 x 25,568 um2), and the fixed
-SRAM power above comes to 1.33 W. A strap added to clear a hot spot in one
+Every figure of the block is paid 128 times on the chip. The dies of the
+first routed pass take 3.27 mm2 (128 x 25,512 um2), the workload power comes
+to 4.9 W at SS, and the fixed SRAM power above to 1.33 W of it. A strap added to clear a hot spot in one
 block is added in all 128, so straps are kept to what the IR analysis needs.

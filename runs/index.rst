@@ -1,9 +1,10 @@
 Runs
 ====
 
-One row per run that decided something. Figures are at the SS corner after
-global placement, with estimated parasitics. Hold, overflow and DRC figures
-come only with the clock tree and routing, which no run has reached yet.
+One row per run that decided something. Figures are at the SS corner, with
+estimated parasitics up to the resizer stage and extracted ones for the routed
+run (sign-off's figures). Hold, overflow and DRC figures come only with the
+clock tree and routing.
 
 ============  =======  ================  =========  ============  ====  ========  =====  ===================  ======
 run           walkers  stage reached     WNS (ps)   TNS (ps)      hold  overflow  DRC    core (um), util      cells
@@ -13,7 +14,17 @@ place_w6      6        global placement  -278.6     -23,291       --    --      
 place_w6r     6        global placement  -655.8     -1,403,109    --    --        --     367.9 x 67.0, 52.7%  40,005
 place_w6s     6        global placement  -762.1     -551,069      --    --        --     367.9 x 67.0, 52.8%  40,215
 place_w6s     6        resizer (3_4)     -314.6     -70,112       --    --        --     367.9 x 67.0, 54.4%  41,586
+place_w6t     6        resizer (3_4)     +11.3      0             --    --        --     360.5 x 65.6, 54.7%  38,726
+region        6        global placement  --         --            --    --        --     --                   --
+place_w6u     6        resizer (3_4)     +81.4      0             --    --        --     360.5 x 65.6, 53.9%  38,125
+cts_trunk     6        clock tree        --         --            --    --        --     360.5 x 65.6         --
+route_w6u     6        GDS, sign-off     +42.4      0             -216  0         0      360.5 x 65.6, 56.4%  48,467
 ============  =======  ================  =========  ============  ====  ========  =====  ===================  ======
 
-Records: place_w4.rst, place_w6.rst, place_w6r.rst, place_w6s.rst, each with
-its layout picture.
+Records: place_w4.rst, place_w6.rst, place_w6r.rst, place_w6s.rst,
+place_w6t.rst, region_trials.rst, place_w6u.rst, cts_trunk.rst and
+route_w6u.rst, with the layout pictures beside them. The placed timing of
+place_w6t rests on an illegal placement (walker cells over the banks). The
+region and cts_trunk rows are trials that failed, and their records give the
+tool's lines. In route_w6u the hold figure is the worst of both modes (shift,
+on the bridge's held words), and the DRC count is the router's.

@@ -36,6 +36,11 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # Workload for power
 [power]
 workload = "test=workload"
+# Bump feed points at the worst of the eight array offsets (x 25 um, y 25 um):
+# the M8 to M9 vias under each 16 um pad of the checkerboard, as written by
+# make ir-offsets (scripts/check_ir_offsets.tcl) for the route_w6u database.
+sources.VDD = [["M9", 32.3600, 28.9600], ["M9", 32.3600, 18.1600], ["M9", 19.8600, 28.9600], ["M9", 19.8600, 18.1600], ["M9", 132.3600, 28.9600], ["M9", 132.3600, 18.1600], ["M9", 119.8600, 28.9600], ["M9", 119.8600, 18.1600], ["M9", 232.3600, 28.9600], ["M9", 232.3600, 18.1600], ["M9", 219.8600, 28.9600], ["M9", 219.8600, 18.1600], ["M9", 332.3600, 28.9600], ["M9", 332.3600, 18.1600], ["M9", 319.8600, 28.9600], ["M9", 319.8600, 18.1600]]
+sources.VSS = [["M9", 79.1600, 25.7600], ["M9", 179.1600, 25.7600], ["M9", 279.1600, 25.7600]]
 
 # Scan ports in functional mode
 # The specification gives them no functional budget, so they take the L2

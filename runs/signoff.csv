@@ -1,0 +1,23 @@
+name,figure,value
+greenstone_pf,bench_chain_conflicts_per_kcycle,69.9
+greenstone_pf,bench_chain_history_reads_per_kcycle,2955
+greenstone_pf,bench_chain_walks_per_kcycle,184.7
+greenstone_pf,bench_conflicts_per_kcycle,531.3
+greenstone_pf,bench_cycles,5008
+greenstone_pf,bench_history_reads_per_kcycle,2567
+greenstone_pf,bench_prefetches_per_kcycle,160
+greenstone_pf,bench_train_events_per_kcycle,500
+greenstone_pf,bench_walks_per_kcycle,198.8
+greenstone_pf,cell_area_um2,6213.68
+greenstone_pf,core_area_um2,23652.7
+greenstone_pf,die_area_um2,25512.1
+greenstone_pf,excepted_endpoints,222
+greenstone_pf,exceptions,16
+greenstone_pf,hold_slack_ns,-0.216078
+greenstone_pf,max_delays_ns,1.111
+greenstone_pf,period_ns,1.111
+greenstone_pf,power_mw,38.2755
+greenstone_pf,setup_slack_ns,0.042448
+greenstone_pf,synth_cells,39800
+greenstone_pf,timed_endpoints,27976
+greenstone_pf,wire_length_um,313487
