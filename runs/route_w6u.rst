@@ -56,8 +56,11 @@ trace of metal and vias, since the kit has no LVS deck). The misses:
 * Hold in ``shift``, 21 endpoints, -216 ps at SS, all on the bridge's held
   words (``u_ahb_slave/request_*`` to ``u_ahb_target/access_*``). The shift
   constraints carried the bound on the synchronizers but not on the held
-  data. The bound is now in the shift SDC, with its reason, and waits for the
-  next run.
+  data. With that bound added (commit e681a53) the timing check, run again on
+  the same database, left ``rst_l2_n`` into its synchronizer (-45.9 ps),
+  which has no hold check in the functional mode either; with that exception
+  added too (commit 1f078db) only the ``scan_in[5]`` path remains, as in
+  ``func``.
 * Slew: the twelve SRAM clock gates (``ICGx1``) drive their SRAM clock pin at
   384 to 408 ps against the SRAM's 320 ps limit, and eleven walker 5 pins are
   up to 24 ps over. The next pass sizes the gates up and places each beside
@@ -70,5 +73,30 @@ trace of metal and vias, since the kit has no LVS deck). The misses:
   ``hmastlock``, which the register port ignores, among them) and are not yet
   listed with their reasons.
 
-The remaining figures of the run (power, IR at the bumps, DRC, clocks) are in
-the run's report and in signoff/pending.
+* IR drop. The whole run fed each rail at the block's own M9 pins (29 shapes
+  a net) and read 0.53%. Fed at the bumps instead, at each of the eight array
+  offsets (``make ir-offsets``, with each instance's power from the sign-off
+  workload run), VSS misses at every offset of 25 um in y::
+
+      offset x  0 y 25 VSS: 4 pads,   4 vias, worst 17.05 mV (2.707%)
+      offset x 25 y 25 VSS: 3 pads,   3 vias, worst 24.50 mV (3.888%) at 27.1300, 22.9440 um
+      offset x 50 y 25 VSS: 4 pads,   4 vias, worst 17.95 mV (2.849%)
+      offset x 75 y 25 VSS: 4 pads,   4 vias, worst 17.12 mV (2.718%)
+
+  The worst offset's feed points are now the sign-off configuration's power
+  sources, and its ir check, run again on the same database, reads::
+
+      fail drop/VSS: 4.1673 % (at most 2.4), 26.3 mV at u_train/u_index/g_way[0].u_way/u_ram (27.13, 22.944)
+
+  Each VSS pad meets a single M8 to M9 via, and at that offset the west end
+  is 50 um from the nearest VSS pad (picture route_w6u_ir.png, VSS at the
+  worst offset, red is the largest drop). The grid needs denser M8 and M9
+  straps, so that every pad meets several vias of each net.
+
+Power in the workload run is 38.3 mW at SS, 23.0 mW of it in the macros (an
+estimate, as their views are typical only). DRC passes (33,980 markers of
+rules that stock blocks also break are not judged), and so do LVS, gate-level
+simulation on the final netlist, coverage and mutants. Our own checks on the
+final database: skew 49.1 ps at SS and 54.1 ps at FF, utilization 56.4%,
+SLVT 0.08%, the scan shift through all 16 chains and the four-state reset
+simulation pass; the IR offsets check fails as above.

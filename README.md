@@ -20,16 +20,18 @@ at the east end.
 RTL freeze). The first full pass runs from synthesis to a routed, filled
 database and GDS, and one whole `signoff run` has been made on it in both
 modes (`func`, `shift`) at SS, TT and FF. Setup is met in both modes, the
-router leaves no violation and DRC, LVS, crossings and equivalence pass. The
-open items are listed below and in `signoff/pending`, each with its figure.
+router leaves no violation, and DRC, LVS, crossings, equivalence, gate-level
+simulation, coverage and mutants pass. Open: hold on one scan port path,
+the slew at the SRAM clock gates, buffers on four scan ports and IR drop at
+the worst bump offset. Each is listed in `signoff/pending` with its figure,
+and runs/route_w6u.rst gives the causes.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | clk_l2 setup | 1.111 ns at SS, 5% OCV | WNS +42.4 ps at SS, extracted (sign-off) | route_w6u, 32ae433 |
-| hold, `func` | no miss at any corner | -17.1 ps at SS on one path (`scan_in[5]` to a scan input) | route_w6u, 32ae433 |
-| hold, `shift` | no miss at any corner | -216 ps on 21 bridge crossings, whose exception the shift constraints lacked; fixed in the constraints, not yet run again | route_w6u, 32ae433 |
+| hold, `func` and `shift` | no miss at any corner | -17.1 ps at SS on one endpoint in each mode (`scan_in[5]` to a scan input, no port buffer) | route_w6u, 1f078db |
 | placed timing | no worse than -56 ps at SS | +81.4 ps after the resizer, -108.7 ps at global placement | place_w6u, 7db35ff |
 | clk_l2 skew, every sink | at most 80 ps at SS and FF | 49.1 ps at SS, 54.1 ps at FF | route_w6u, own check `make skew` |
 | clock slew at the SRAM clock pins | Liberty's 320 ps, 60 ps for clocks | 384 to 408 ps at the twelve SRAM clock gates' outputs (missed) | route_w6u |
@@ -39,7 +41,8 @@ open items are listed below and in `signoff/pending`, each with its figure.
 | utilization | 54% | 56.4% routed, 53.9% placed | route_w6u, own check `make utilization` |
 | SLVT share | at most 25% of instances | 0.08% (35 cells) | route_w6u, own check `make slvt` |
 | routing | signals M1 to M7, no violation | 0 violations after detailed routing, no global-route overflow | route_w6u |
-| static IR drop | 2.4% at the virus power, worst bump offset | see runs/route_w6u.rst | route_w6u |
+| static IR drop | 2.4% at the virus power, worst of eight bump offsets | 4.17% on VSS in sign-off at the worst offset (25 um in x and y), 3.89% in our own check, VDD at most 2.32%; at the block's own M9 pins 0.53% (missed) | route_w6u, 1f078db, own check `make ir-offsets` |
+| power | virus power, macros included | 38.3 mW at SS in the workload run (23.0 mW in the macros, an estimate on their typical view) | route_w6u |
 | scan | 16 chains, shift through every chain | 15 chains of 433 to 434 flops on clk_l2, one of 63 on hclk; shift simulation passes | route_w6u, own check `make scan-shift` |
 | four-state reset | no unknown control output after reset | passes | own check `make four-state` |
 | coverage | 90% of lines and branches | 99.7% lines, 99.6% branches | `make coverage` |
