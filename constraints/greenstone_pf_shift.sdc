@@ -47,11 +47,6 @@ set_input_delay {*}$ahb_clock -min 0 $ahb_inputs
 set_output_delay {*}$ahb_clock -max 4000 $ahb_outputs
 set_output_delay {*}$ahb_clock -min 0 $ahb_outputs
 
-# rst_l2_n is asynchronous at the pin and enters only the reset synchronizer,
-# which is not on a chain. It is held steady through shift, so, as in the
-# functional mode, it has no hold check.
-set_false_path -hold -from [get_ports rst_l2_n]
-
 # Bridge levels
 # The clocks stay asynchronous in shift, and the crossing synchronizers are
 # kept out of the chains, so their inputs keep the functional bound.

@@ -173,9 +173,10 @@ Findings
      - low
      - Hold is repaired in shift mode as well as functional mode.
      - clock tree run, hold in shift mode
-     - shift hold misses on ``scan_in[5]`` (-17.1 ps) in both modes, where
-       the stitched chain meets the port without a buffer; the other shift
-       misses were missing exceptions (route_w6u)
+     - missed: ``scan_in[5]`` (-17.1 ps) in both modes, where the stitched
+       chain meets the port without a buffer, and ``rst_l2_n`` into its
+       synchronizer (-45.9 ps) in shift, which the flow does not repair
+       (route_w6u)
    * - L-4
      - An SRAM clock pin loads 25 fF.
      - low

@@ -58,9 +58,12 @@ trace of metal and vias, since the kit has no LVS deck). The misses:
   constraints carried the bound on the synchronizers but not on the held
   data. With that bound added (commit e681a53) the timing check, run again on
   the same database, left ``rst_l2_n`` into its synchronizer (-45.9 ps),
-  which has no hold check in the functional mode either; with that exception
-  added too (commit 1f078db) only the ``scan_in[5]`` path remains, as in
-  ``func``.
+  and the ``scan_in[5]`` path of ``func``. Cutting the reset pin's hold check
+  in shift as well, as the functional mode does, was tried (commit 1f078db)
+  and dropped: the early check then fails (``fail port_hold: 1 ports are
+  timed against a clock for setup, with hold cut ... rst_l2_n``), since the
+  shift budget times the pin against clk_l2. The reset path stays a hold
+  miss in shift until the flow repairs hold on the shift constraints too.
 * Slew: the twelve SRAM clock gates (``ICGx1``) drive their SRAM clock pin at
   384 to 408 ps against the SRAM's 320 ps limit, and eleven walker 5 pins are
   up to 24 ps over. The next pass sizes the gates up and places each beside

@@ -21,8 +21,8 @@ RTL freeze). The first full pass runs from synthesis to a routed, filled
 database and GDS, and one whole `signoff run` has been made on it in both
 modes (`func`, `shift`) at SS, TT and FF. Setup is met in both modes, the
 router leaves no violation, and DRC, LVS, crossings, equivalence, gate-level
-simulation, coverage and mutants pass. Open: hold on one scan port path,
-the slew at the SRAM clock gates, buffers on four scan ports and IR drop at
+simulation, coverage and mutants pass. Open: hold on a scan port path and on
+the reset pin in shift, the slew at the SRAM clock gates, buffers on four scan ports and IR drop at
 the worst bump offset. Each is listed in `signoff/pending` with its figure,
 and runs/route_w6u.rst gives the causes.
 
@@ -31,7 +31,7 @@ and runs/route_w6u.rst gives the causes.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | clk_l2 setup | 1.111 ns at SS, 5% OCV | WNS +42.4 ps at SS, extracted (sign-off) | route_w6u, 32ae433 |
-| hold, `func` and `shift` | no miss at any corner | -17.1 ps at SS on one endpoint in each mode (`scan_in[5]` to a scan input, no port buffer) | route_w6u, 1f078db |
+| hold, `func` and `shift` | no miss at any corner | -17.1 ps at SS on `scan_in[5]` to a scan input (no port buffer) in both modes, and -45.9 ps on `rst_l2_n` into its synchronizer in `shift` | route_w6u, e681a53 |
 | placed timing | no worse than -56 ps at SS | +81.4 ps after the resizer, -108.7 ps at global placement | place_w6u, 7db35ff |
 | clk_l2 skew, every sink | at most 80 ps at SS and FF | 49.1 ps at SS, 54.1 ps at FF | route_w6u, own check `make skew` |
 | clock slew at the SRAM clock pins | Liberty's 320 ps, 60 ps for clocks | 384 to 408 ps at the twelve SRAM clock gates' outputs (missed) | route_w6u |
