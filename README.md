@@ -34,7 +34,7 @@ and runs/route_w6u.rst gives the causes.
 | hold, `func` and `shift` | no miss at any corner | -17.1 ps at SS on `scan_in[5]` to a scan input (no port buffer) in both modes, and -45.9 ps on `rst_l2_n` into its synchronizer in `shift` | route_w6u, e681a53 |
 | placed timing | no worse than -56 ps at SS | +81.4 ps after the resizer, -108.7 ps at global placement | place_w6u, 7db35ff |
 | clk_l2 skew, every sink | at most 80 ps at SS and FF | 49.1 ps at SS, 54.1 ps at FF | route_w6u, own check `make skew` |
-| clock slew at the SRAM clock pins | Liberty's 320 ps, 60 ps for clocks | 384 to 408 ps at the twelve SRAM clock gates' outputs (missed) | route_w6u |
+| clock slew | 60 ps at clock pins (TT), the SRAM's 320 ps at its clock pin | 35.6 ps at TT; 384 to 408 ps at SS on the twelve SRAM clock pins (missed) | route_w6u |
 | training rate | at least 500 events per 1,000 cycles | 500 | bench test=workload |
 | instances | about 50,000 | 48,467 (44,893 cells, 3,562 taps, 12 macros; fill aside) | route_w6u |
 | outline | 5:1 to 6:1, long side east-west | core 360.5 x 65.6 um (5.49:1), die 364.8 x 69.9 um | place_w6u |
