@@ -75,3 +75,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_train_events_per_kcycle"
 min = 500
+
+# Outline at RTL freeze: 54% utilization of the frozen netlist's cell area
+# (5,734.8 um2) and the macros' LEF area (7,022.4 um2), 5.5:1, site and row
+# rounding, 2.16 um die margins: 364.824 x 69.930 um
+[[goal]]
+figure = "die_area_um2"
+max = 25520
