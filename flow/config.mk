@@ -70,8 +70,18 @@ export GREENSTONE_SCAN_ORDER = $(RESULTS_DIR)/scan_chains.txt
 export GREENSTONE_PLACE_REPORT = $(REPORTS_DIR)/3_3_place_checks.rpt
 
 # Timing repair
-export HOLD_SLACK_MARGIN = 20
+# Without a margin, 72 of the 6,559 scan inputs miss hold after the tree and
+# 4,800 more lie within 20 ps of it, so a margin of 20 ps cost 5,000 hold
+# buffers on the chains alone. 5 ps covers the gap between the flow's
+# parasitic estimate and extraction on those short hops, and the ECO stage
+# repairs what extraction still shows.
+export HOLD_SLACK_MARGIN = 5
 export SKIP_CTS_REPAIR_TIMING = 1
+export GREENSTONE_SHIFT_SDC = $(GREENSTONE_ROOT)/constraints/greenstone_pf_shift.sdc
+
+# Extraction put long walker nets up to 6% over the 320 ps slew limit that
+# the flow's estimate had met, so repair aims 10% below it.
+export SLEW_MARGIN = 10
 
 # Clock tree
 # Our trunk would feed eight taps, with the tree builder making the leaves
@@ -82,6 +92,8 @@ export GREENSTONE_TRUNK_CELL = BUFx12f_ASAP7_75t_L
 export GREENSTONE_TRUNK_REPEAT = 60
 export GREENSTONE_TREE_OFFSETS = 94 47 23.5
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export GREENSTONE_SRAM_GATE_CELL = ICGx5_ASAP7_75t_L
+export GREENSTONE_SRAM_GATE_CLEARANCE = 2.2
 export PRE_CTS_TCL = $(GREENSTONE_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(GREENSTONE_SCRIPTS)/post_cts.tcl
 

@@ -75,8 +75,12 @@ resize: place
 # Clock tree, routing and GDS, a database saved at each stage
 .PHONY: cts route final
 
+# The shift pass rewrites the tree stage's database before ORFS copies it on.
 cts: resize
 	$(ORFS) $(FLOW_RESULTS)/4_1_cts.odb
+	$(ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/shift_hold.tcl run > $(FLOW_WORK)/4_1_shift_hold.log 2>&1
+	test -s $(FLOW_RESULTS)/4_1_cts_shift.odb
+	mv $(FLOW_RESULTS)/4_1_cts_shift.odb $(FLOW_RESULTS)/4_1_cts.odb
 	$(STAMPS) record $(FLOW_RESULTS) cts
 
 route: cts

@@ -176,6 +176,29 @@ foreach inst [$block getInsts] {
     incr scan_flops
   }
 }
+# Port and hold buffers may stand between one chain element and the next.
+proc through_buffers { net chain } {
+  while { $net != "NULL" } {
+    if { [lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] "scan_out\[$chain\]"] >= 0 } {
+      return $net
+    }
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if { [[$iterm getMTerm] getName] == "SI" } {
+        return $net
+      }
+      if { [$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] } {
+        set buffer [$iterm getInst]
+      }
+    }
+    if { $buffer == "" } {
+      return $net
+    }
+    set net [[$buffer findITerm Y] getNet]
+  }
+  return $net
+}
+
 set first [$block findBTerm "scan_in\[0\]"]
 set stitched [expr { $first != "NULL" && [$first getNet] != "NULL" && [llength [[$first getNet] getITerms]] > 0 }]
 if { !$stitched } {
@@ -188,6 +211,11 @@ if { !$stitched } {
     set length 0
     set last ""
     while { $net != "NULL" && $length <= $scan_flops } {
+      set net [through_buffers $net $chain]
+      if { $net == "NULL" } {
+        miss "chain $chain breaks at a buffer after $length flops"
+        break
+      }
       if { [lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] "scan_out\[$chain\]"] >= 0 } {
         break
       }

@@ -1,4 +1,48 @@
-# Before the tree: clock wire estimate, then the trunk or the tree builder's roots
+# Before the tree: SRAM clock gates, clock wire estimate, then the tree builder's roots
+
+# SRAM clock gates
+# Each gate drives only its SRAM's clock pin, which loads it with 25 fF: an
+# ICGx1 reaches that pin at about 400 ps, over the 320 ps limit, and an ICGx5
+# in LVT at about 80 ps. The gate is also moved into the channel on the pin,
+# so that its output wire stays a few microns long.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set gate_master [[ord::get_db] findMaster $::env(GREENSTONE_SRAM_GATE_CELL)]
+set gate_clearance [expr { round($::env(GREENSTONE_SRAM_GATE_CLEARANCE) * $dbu) }]
+set gates 0
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set sram_pin ""
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if { [string match fakeram* [[[$iterm getInst] getMaster] getName]] } {
+      set sram_pin $iterm
+    }
+  }
+  if { $sram_pin == "" } {
+    utl::error FLW 951 "Clock gate [$inst getName] drives no SRAM clock pin."
+  }
+  $inst swapMaster $gate_master
+
+  lassign [$sram_pin getAvgXY] found pin_x pin_y
+  set macro_box [[$sram_pin getInst] getBBox]
+  set width [$gate_master getWidth]
+  if { $pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x } {
+    set x [expr { [$macro_box xMin] - $gate_clearance - $width }]
+  } else {
+    set x [expr { [$macro_box xMax] + $gate_clearance }]
+  }
+  set y [expr { $pin_y - [$gate_master getHeight] / 2 }]
+  $inst setLocation $x $y
+  puts [format "SRAM clock gate %s: %s at %.2f, %.2f um, pin at %.2f, %.2f um" [$inst getName] \
+    [$gate_master getName] [expr { double($x) / $dbu }] [expr { double($y) / $dbu }] \
+    [expr { double($pin_x) / $dbu }] [expr { double($pin_y) / $dbu }]]
+  incr gates
+}
+if { $gates != 12 } {
+  utl::error FLW 952 "Found $gates SRAM clock gates, expected 12."
+}
 
 # The platform's clock estimate is 51 ohm/um, far above M5's; the trunk and
 # the upper tree run on M5 and M6.

@@ -51,6 +51,20 @@ for { set chain 0 } { $chain < $l2_chains } { incr chain } {
 }
 lappend chains [serpentine $domain(hclk) $band]
 
+# Port buffers
+# The chains are stitched after the flow has buffered its ports, so each scan
+# port gets its own buffer here, placed on the port and legalized later.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+proc buffer_at_port { block master port name input output } {
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  set box [$port getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # Stitch: scan_in[i] to the first SI, each QN to the next SI, the last QN to scan_out[i]
 set order_file [open $::env(GREENSTONE_SCAN_ORDER) w]
 puts $order_file "# chain position instance clock"
@@ -63,6 +77,9 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     set net [odb::dbNet_create $block "scan_in_$chain"]
     $scan_in connect $net
   }
+  set buffered [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  buffer_at_port $block $port_buffer $scan_in "scan_in_buffer_$chain" $net $buffered
+  set net $buffered
 
   set position 0
   foreach inst [lindex $chains $chain] {
@@ -95,7 +112,9 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
       odb::dbNet_destroy $old
     }
   }
-  $scan_out connect $net
+  set buffered [odb::dbNet_create $block "scan_out_buffered_$chain"]
+  $scan_out connect $buffered
+  buffer_at_port $block $port_buffer $scan_out "scan_out_buffer_$chain" $net $buffered
 }
 close $order_file
 
