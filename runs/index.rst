@@ -6,25 +6,29 @@ estimated parasitics up to the resizer stage and extracted ones for the routed
 run (sign-off's figures). Hold, overflow and DRC figures come only with the
 clock tree and routing.
 
-============  =======  ================  =========  ============  ====  ========  =====  ===================  ======
-run           walkers  stage reached     WNS (ps)   TNS (ps)      hold  overflow  DRC    core (um), util      cells
-============  =======  ================  =========  ============  ====  ========  =====  ===================  ======
-place_w4      4        global placement  -80.3      -593.7        --    --        --     350.7 x 64.0, 52.8%  31,871
-place_w6      6        global placement  -278.6     -23,291       --    --        --     363.7 x 66.2, 52.8%  38,100
-place_w6r     6        global placement  -655.8     -1,403,109    --    --        --     367.9 x 67.0, 52.7%  40,005
-place_w6s     6        global placement  -762.1     -551,069      --    --        --     367.9 x 67.0, 52.8%  40,215
-place_w6s     6        resizer (3_4)     -314.6     -70,112       --    --        --     367.9 x 67.0, 54.4%  41,586
-place_w6t     6        resizer (3_4)     +11.3      0             --    --        --     360.5 x 65.6, 54.7%  38,726
-region        6        global placement  --         --            --    --        --     --                   --
-place_w6u     6        resizer (3_4)     +81.4      0             --    --        --     360.5 x 65.6, 53.9%  38,125
-cts_trunk     6        clock tree        --         --            --    --        --     360.5 x 65.6         --
-route_w6u     6        GDS, sign-off     +42.4      0             -216  0         0      360.5 x 65.6, 56.4%  48,467
-============  =======  ================  =========  ============  ====  ========  =====  ===================  ======
+============  =======  ================  ========  ==========  =============  ========  ===  ===================  ======
+run           walkers  stage reached     WNS (ps)  TNS (ps)    hold (ps)      overflow  DRC  core (um), util      cells
+============  =======  ================  ========  ==========  =============  ========  ===  ===================  ======
+place_w4      4        global placement  -80.3     -593.7      --             --        --   350.7 x 64.0, 52.8%  31,871
+place_w6      6        global placement  -278.6    -23,291     --             --        --   363.7 x 66.2, 52.8%  38,100
+place_w6r     6        global placement  -655.8    -1,403,109  --             --        --   367.9 x 67.0, 52.7%  40,005
+place_w6s     6        global placement  -762.1    -551,069    --             --        --   367.9 x 67.0, 52.8%  40,215
+place_w6s     6        resizer (3_4)     -314.6    -70,112     --             --        --   367.9 x 67.0, 54.4%  41,586
+place_w6t     6        resizer (3_4)     +11.3     0           --             --        --   360.5 x 65.6, 54.7%  38,726
+region        6        global placement  --        --          --             --        --   --                   --
+place_w6u     6        resizer (3_4)     +81.4     0           --             --        --   360.5 x 65.6, 53.9%  38,125
+cts_trunk     6        clock tree        --        --          --             --        --   360.5 x 65.6         --
+route_w6u     6        GDS, sign-off     +42.4     0           -17.1 / -45.9  0         0    360.5 x 65.6, 56.4%  48,467
+============  =======  ================  ========  ==========  =============  ========  ===  ===================  ======
 
 Records: place_w4.rst, place_w6.rst, place_w6r.rst, place_w6s.rst,
 place_w6t.rst, region_trials.rst, place_w6u.rst, cts_trunk.rst and
 route_w6u.rst, with the layout pictures beside them. The placed timing of
 place_w6t rests on an illegal placement (walker cells over the banks). The
 region and cts_trunk rows are trials that failed, and their records give the
-tool's lines. In route_w6u the hold figure is the worst of both modes (shift,
-on the bridge's held words), and the DRC count is the router's.
+tool's lines. Hold is given as ``func`` / ``shift``, the worst at any corner. For
+route_w6u both figures come from the sign-off timing check on the route_w6u
+database with the constraints of commit f674598 (``scan_in[5]`` in both
+modes, ``rst_l2_n`` in shift). The whole run on that database read -216 ps in
+shift, but with the shift constraints of commit 32ae433, which did not yet
+bound the bridge's held words. The DRC count is the router's.

@@ -95,3 +95,8 @@ slvt-bad:
 ir-offsets-bad:
 	$(call layout_run,ir_offsets_bad_limit,check_ir_offsets.tcl,IR_OFFSETS,$(IR_SETTINGS) IR_OUT=$(LAYOUT_WORK)/ir_offsets_bad_limit $(shell grep -v '^#' $(LAYOUT_CASES)/ir_tight_limit.env),FAIL)
 	$(call layout_run,ir_offsets_bad_bumps,check_ir_offsets.tcl,IR_OFFSETS,$(IR_SETTINGS) IR_OUT=$(LAYOUT_WORK)/ir_offsets_bad_bumps $(shell grep -v '^#' $(LAYOUT_CASES)/ir_sparse_bumps.env),FAIL)
+
+# Sign-off IR sources at the worst offset of the last ir-offsets run
+.PHONY: ir-sources
+ir-sources:
+	python3 $(LAYOUT_ROOT)/scripts/ir_sources.py $(LAYOUT_WORK)/ir_offsets $(LAYOUT_ROOT)/signoff/greenstone_pf.toml
