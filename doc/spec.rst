@@ -279,6 +279,23 @@ starts at an accepted event after the index sweep, with ``trn_valid`` and
 ``pf_ready`` held high, and prints ``FIGURE train_events_per_kcycle N`` where N
 is the count times 1,000 / 2,000. It must be at least 500.
 
+In the workload run the walkers follow full-depth chains, and this sets the
+peak of the prefetch port. The port and replay each carry one prefetch per
+cycle, and 500 events with four candidates each could supply 2,000 per 1,000
+cycles, so neither of them is the limit. A walk that matches at its 16th link
+holds its walker for 36 cycles: 32 for the links, one for the check of the last
+entry and two for the handover to replay. With ``WALKERS`` = 6 the walkers
+complete 6 x 1,000 / 36 = 166.7 walks per 1,000 cycles, and with a degree of 4
+replay produces 4 x 166.7 = 666.7 candidates, which keeps it busy in four
+cycles out of six. With ``pf_ready`` held high the issue queue drains one entry
+per cycle and never fills. All the candidates reach the port only when no
+walker loses a cycle to a bank conflict and none of the four candidates of a
+walk is among the 32 prefetches before it. The peak is therefore 666.7
+prefetches per 1,000 cycles, two thirds of the port's rate. The run prints it
+as ``prefetch_port_peak_per_kcycle`` and fails below 90% of it (600
+prefetches), below 150 walks or 2,400 history reads per 1,000 cycles, or below
+a mean walk depth of 15.5 links.
+
 Registers
 ---------
 

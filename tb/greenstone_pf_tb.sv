@@ -261,6 +261,9 @@ module greenstone_pf_tb;
   bit window_active = 0;
   longint window_last_edge = 0;
   int window_count = 0;
+  bit virus_watch = 0;
+  int virus_walks = 0;
+  int virus_shallow = 0;
   bit dr3_strict = 0;
   int dr3_late = 0;
   longint last_event_edge = 0;
@@ -312,8 +315,14 @@ module greenstone_pf_tb;
       window_last_edge = edge_number + 1999;
       window_count = 0;
     end
-    if (window_active && edge_number <= window_last_edge)
+    if (window_active && edge_number <= window_last_edge) begin
       window_count++;
+      if (virus_watch && walk.walks()) begin
+        virus_walks++;
+        if (walk.links != MAX_DEPTH || !walk.matched || walk.candidates.size() != MAX_DEGREE)
+          virus_shallow++;
+      end
+    end
     last_event_edge = edge_number;
   endfunction
 
@@ -1093,8 +1102,6 @@ module greenstone_pf_tb;
   bit producer_stop = 0;
   bit producer_running = 0;
   int producer_random_percent = 50;
-  bit producer_schedule = 0;
-  int producer_count = 0;
 
   function automatic delta_stream new_stream(logic [15:0] pc, int period, int max_step, bit negative = 0);
     delta_stream stream;
@@ -1121,11 +1128,7 @@ module greenstone_pf_tb;
   function automatic void push_dense_event(int gap);
     delta_stream stream;
     bit random_pick;
-    if (producer_schedule)
-      random_pick = (producer_count % 52) < 40;
-    else
-      random_pick = $urandom_range(0, 99) < producer_random_percent;
-    producer_count++;
+    random_pick = $urandom_range(0, 99) < producer_random_percent;
     if (random_pcs.size() > 0 && (random_pick || streams.size() == 0)) begin
       send(random_line(), random_pcs[$urandom_range(0, random_pcs.size() - 1)], gap);
     end else begin
@@ -1227,36 +1230,127 @@ module greenstone_pf_tb;
 
   // tests
 
-  // The power virus: recurring PCs with random addresses keep every walker on
-  // full-depth chains, bursts of PCs with repeating deltas keep the prefetch
-  // port busy, and trn_valid and pf_ready stay high.
+  // power virus
+  // Each PC cycles through 14 random lines of its own page whose 14 deltas all
+  // differ, so a walk finds its newest delta pair again only at its 16th link
+  // and replays the PC's next four lines. With 71 PCs in turn, a walker that
+  // took the trigger at slot s in step with the events reads slot 72 s - 71 t
+  // in cycle 2 t + 1, so walkers whose triggers differ mod 8 never share a
+  // bank, and walks of one PC lie about 24 walks apart, beyond the filter.
+  localparam int VIRUS_PCS = 71;
+  localparam int VIRUS_LINES = 14;
+  // a matched 16-link walk: 32 cycles of links, the check of the last one and
+  // two cycles of handover to replay
+  localparam int VIRUS_WALK_CYCLES = 36;
+
+  int virus_next = 0;
+
+  function automatic delta_stream new_virus_stream(logic [15:0] pc);
+    delta_stream stream;
+    int offsets [$];
+    int deltas [$];
+    int offset;
+    bit clash;
+    stream = new();
+    stream.pc = pc;
+    stream.position = 0;
+    do begin
+      offsets.delete();
+      deltas.delete();
+      while (offsets.size() < VIRUS_LINES) begin
+        offset = $urandom_range(0, 63);
+        if (!listed(offset, offsets))
+          offsets.push_back(offset);
+      end
+      clash = 0;
+      for (int i = 0; i < VIRUS_LINES; i++) begin
+        if (listed(offsets[(i + 1) % VIRUS_LINES] - offsets[i], deltas))
+          clash = 1;
+        deltas.push_back(offsets[(i + 1) % VIRUS_LINES] - offsets[i]);
+      end
+    end while (clash);
+    stream.next_line = random_page() + 46'(offsets[0]);
+    stream.increments = deltas;
+    return stream;
+  endfunction
+
+  // one PC per index set
+  function automatic void make_virus();
+    int sets [$];
+    int set;
+    streams.delete();
+    random_pcs.delete();
+    while (sets.size() < VIRUS_PCS) begin
+      set = $urandom_range(0, 255);
+      if (!listed(set, sets)) begin
+        sets.push_back(set);
+        streams.push_back(new_virus_stream(pc_of(8'(set), 8'($urandom))));
+      end
+    end
+    virus_next = 0;
+  endfunction
+
+  function automatic void push_virus_event(int gap);
+    send(streams[virus_next].step(), streams[virus_next].pc, gap);
+    virus_next = (virus_next + 1) % streams.size();
+  endfunction
+
+  task automatic virus_producer();
+    producer_running = 1;
+    producer_stop = 0;
+    while (!producer_stop) begin
+      while (stimulus.size() < 4)
+        push_virus_event(0);
+      @(posedge clk_l2);
+    end
+    stimulus.delete();
+    producer_running = 0;
+  endtask
+
+  // The power virus: recurring PCs keep every walker on matched full-depth
+  // chains, every bank busy and the prefetch port near its peak, with
+  // trn_valid and pf_ready held high.
   task automatic test_workload();
     longint walks_before, walks_after, walks_at_before, walks_at_after;
     longint links_before, links_after, links_at_before, links_at_after;
     longint stale_before, stale_after, stale_at_before, stale_at_after;
     longint conflicts_before, conflicts_after, conflicts_at_before, conflicts_at_after;
     longint prefetches_start;
-    longint window_start_cycle;
     real train_rate, walk_rate, read_rate, prefetch_rate, conflict_rate;
+    real depth_mean, bank_busy, peak_rate;
 
     exact_mode = 0;
     pf_mode = PF_HIGH;
-    make_pools(4, 24, 3, 3);
-    producer_schedule = 1;
+    make_virus();
+
+    // chains of full depth
+    for (int i = 0; i < (MAX_DEPTH + 2) * VIRUS_PCS; i++)
+      push_virus_event(0);
+    wait_idle();
+
+    // From idle the walkers take their first walks 36 / walkers cycles apart,
+    // so that their later walks start 3 slots apart and replay never holds one
+    // up. The first walks still meet on a bank now and then, and the walkers
+    // settle before the window.
+    wait_l2(80);
+    for (int i = 0; i < walkers; i++)
+      push_virus_event(VIRUS_WALK_CYCLES / walkers - 1);
     fork
-      producer(0);
+      virus_producer();
     join_none
-    wait_l2(1600);
+    wait_l2(600);
 
     read_counter(WALKS, walks_before, walks_at_before);
     read_counter(LINKS, links_before, links_at_before);
     read_counter(STALE, stale_before, stale_at_before);
     read_counter(CONFLICTS, conflicts_before, conflicts_at_before);
 
+    virus_walks = 0;
+    virus_shallow = 0;
+    virus_watch = 1;
     window_armed = 1;
     while (!window_active)
       @(posedge clk_l2);
-    window_start_cycle = cycle;
     prefetches_start = prefetches_total;
     while (cycle < window_last_edge)
       @(posedge clk_l2);
@@ -1264,6 +1358,7 @@ module greenstone_pf_tb;
     train_rate = real'(window_count) * 1000.0 / 2000.0;
     window_armed = 0;
     window_active = 0;
+    virus_watch = 0;
 
     read_counter(WALKS, walks_after, walks_at_after);
     read_counter(LINKS, links_after, links_at_after);
@@ -1276,22 +1371,34 @@ module greenstone_pf_tb;
     read_rate = (real'(links_after - links_before) * 1000.0 / real'(links_at_after - links_at_before)) +
                 (real'(stale_after - stale_before) * 1000.0 / real'(stale_at_after - stale_at_before));
     conflict_rate = real'(conflicts_after - conflicts_before) * 1000.0 / real'(conflicts_at_after - conflicts_at_before);
+    depth_mean = real'(links_after - links_before) / real'(walks_after - walks_before);
+    // every trained event also writes one bank
+    bank_busy = (read_rate + train_rate) / 8000.0 * 100.0;
+    peak_rate = real'(walkers * MAX_DEGREE) * 1000.0 / real'(VIRUS_WALK_CYCLES);
 
     $display("FIGURE train_events_per_kcycle %0.1f", train_rate);
     $display("FIGURE walks_per_kcycle %0.1f", walk_rate);
+    $display("FIGURE walk_depth_mean %0.2f", depth_mean);
     $display("FIGURE history_reads_per_kcycle %0.1f", read_rate);
+    $display("FIGURE bank_busy_pct %0.1f", bank_busy);
     $display("FIGURE prefetches_per_kcycle %0.1f", prefetch_rate);
+    $display("FIGURE prefetch_port_peak_per_kcycle %0.1f", peak_rate);
     $display("FIGURE conflicts_per_kcycle %0.1f", conflict_rate);
 
+    // floors at 90% of the peak, scaled to the walker count
     if (train_rate < 500.0)
       fail($sformatf("train_events_per_kcycle %0.1f, below 500", train_rate));
-    // loose floors for this mix, scaled to the walker count
-    if (walk_rate < 75.0 * walkers / 4.0)
-      fail($sformatf("walks_per_kcycle %0.1f, below %0.1f", walk_rate, 75.0 * walkers / 4.0));
-    if (read_rate < 1000.0 * walkers / 4.0)
-      fail($sformatf("history_reads_per_kcycle %0.1f, below %0.1f", read_rate, 1000.0 * walkers / 4.0));
-    if (prefetch_rate < 20.0)
-      fail($sformatf("prefetches_per_kcycle %0.1f, below 20", prefetch_rate));
+    if (virus_walks == 0 || virus_shallow > 0)
+      fail($sformatf("%0d of %0d walkable events in the window have no matched walk of depth %0d with %0d candidates",
+                     virus_shallow, virus_walks, MAX_DEPTH, MAX_DEGREE));
+    if (depth_mean < MAX_DEPTH - 0.5)
+      fail($sformatf("walk_depth_mean %0.2f, below %0.1f", depth_mean, MAX_DEPTH - 0.5));
+    if (walk_rate < 0.9 * peak_rate / MAX_DEGREE)
+      fail($sformatf("walks_per_kcycle %0.1f, below %0.1f", walk_rate, 0.9 * peak_rate / MAX_DEGREE));
+    if (read_rate < 0.9 * peak_rate / MAX_DEGREE * MAX_DEPTH)
+      fail($sformatf("history_reads_per_kcycle %0.1f, below %0.1f", read_rate, 0.9 * peak_rate / MAX_DEGREE * MAX_DEPTH));
+    if (prefetch_rate < 0.9 * peak_rate)
+      fail($sformatf("prefetches_per_kcycle %0.1f, below %0.1f", prefetch_rate, 0.9 * peak_rate));
     check_counters("workload end");
   endtask
 
@@ -1400,7 +1507,6 @@ module greenstone_pf_tb;
     random_pcs.delete();
     random_pcs.push_back(16'($urandom));
     streams.delete();
-    producer_schedule = 0;
     producer_random_percent = 100;
     fork
       producer(0);
@@ -2533,7 +2639,6 @@ module greenstone_pf_tb;
       if (random_pcs.size() == 0 && streams.size() == 0)
         random_pcs.push_back(16'($urandom));
       producer_random_percent = $urandom_range(10, 90);
-      producer_schedule = 0;
 
       if (phase_kind < 4) begin
         // spaced, exact
