@@ -11,6 +11,7 @@ all: place
 -include flow/flow.mk
 -include scripts/sim_checks.mk
 -include scripts/layout_checks.mk
+-include scripts/views.mk
 
 # Function
 lock:

@@ -24,7 +24,7 @@ check() {
         failures+=("$name")
         echo "== $name: FAIL"
     fi
-    grep -E "PASS$|FAIL$|^(skew|worst|utilization|SLVT|chain)" "$log_dir/$name.log" | tail -n 25 | sed 's/^/   > /'
+    grep -E "PASS$|FAIL$|^(skew|worst|utilization|SLVT|chain|views)" "$log_dir/$name.log" | tail -n 25 | sed 's/^/   > /'
 }
 
 if [ "${1:-}" != "--own" ]; then
@@ -38,6 +38,10 @@ check skew make skew
 check utilization make utilization
 check slvt make slvt
 check ir_offsets make ir-offsets
+
+# Hand-off views from the signed-off database, and their timing models read back
+check views make views
+check views_compare make views-compare
 
 echo
 [ ${#failures[@]} -gt 0 ] && echo "failed: ${failures[*]}"

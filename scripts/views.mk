@@ -1,0 +1,52 @@
+# Hand-off views of greenstone_pf from the routed database
+
+VIEWS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+VIEWS_DIR ?= $(VIEWS_ROOT)/build/views
+VIEWS_RESULTS ?= $(or $(FLOW_RESULTS),$(VIEWS_ROOT)/build/flow/results/asap7/greenstone_pf/base)
+VIEWS_ODB ?= $(VIEWS_RESULTS)/6_final.odb
+VIEWS_GDS ?= $(VIEWS_RESULTS)/6_final.gds
+VIEWS_THREADS ?= 4
+VIEWS_MODES ?= func shift
+VIEWS_SCRIPTS = $(VIEWS_ROOT)/scripts/views
+VIEWS_CASES = $(VIEWS_ROOT)/tests/cases
+
+# Kit files, as the flow reads them
+VIEWS_PLATFORM = $(FLOW_HOME)/platforms/asap7
+VIEWS_RCX_RULES = $(VIEWS_PLATFORM)/rcx_patterns.rules
+VIEWS_SRAM_LIBS = $(VIEWS_PLATFORM)/lib/NLDM/fakeram7_256x32.lib $(VIEWS_PLATFORM)/lib/NLDM/fakeram_256x64.lib
+VIEWS_ORFS_PRINT = $(MAKE) --no-print-directory -s -C $(FLOW_HOME) DESIGN_CONFIG=$(VIEWS_ROOT)/flow/config.mk
+views_print = $(shell $(VIEWS_ORFS_PRINT) print-$(1) | sed -n 's/^$(1): //p')
+VIEWS_KIT = VIEWS_SS_LIBS="$(call views_print,WC_NLDM_LIB_FILES) $(VIEWS_SRAM_LIBS)" \
+	VIEWS_FF_LIBS="$(call views_print,BC_NLDM_LIB_FILES) $(VIEWS_SRAM_LIBS)" \
+	VIEWS_LEFS="$(call views_print,TECH_LEF) $(call views_print,SC_LEF) $(call views_print,ADDITIONAL_LEFS)" \
+	VIEWS_RCX_RULES=$(VIEWS_RCX_RULES)
+VIEWS_SETTINGS = VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEWS_ODB) VIEWS_GDS=$(VIEWS_GDS) \
+	VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_MODES="$(VIEWS_MODES)"
+
+# Comparison of the models with the flat layout at SS
+VIEWS_COMPARE_CORNER ?= ss
+VIEWS_COMPARE_TOLERANCE_PS ?= 3
+VIEWS_COMPARE_func_PORTS ?= trn_valid trn_line_addr[0] trn_line_addr[45] trn_ready \
+	pf_valid pf_ready pf_line_addr[0] pf_line_addr[45] \
+	haddr[2] haddr[11] hwdata[0] hwdata[7] hrdata[0] hrdata[31] hreadyout \
+	scan_in[0] scan_out[0]
+VIEWS_COMPARE_shift_PORTS ?= scan_in[0] scan_out[0]
+VIEWS_COMPARE_SETTINGS = $(VIEWS_SETTINGS) VIEWS_COMPARE_TOLERANCE_PS=$(VIEWS_COMPARE_TOLERANCE_PS) \
+	$(foreach mode,$(VIEWS_MODES),VIEWS_COMPARE_$(mode)_PORTS="$(VIEWS_COMPARE_$(mode)_PORTS)")
+
+.PHONY: views views-compare views-compare-bad
+
+views:
+	@$(VIEWS_SETTINGS) $(VIEWS_KIT) bash $(VIEWS_SCRIPTS)/views.sh
+
+views-compare:
+	@$(VIEWS_COMPARE_SETTINGS) $(VIEWS_KIT) VIEWS_COMPARE_CORNER=$(VIEWS_COMPARE_CORNER) \
+	  VIEWS_COMPARE_OUT=$(VIEWS_DIR)/compare bash $(VIEWS_SCRIPTS)/views_compare.sh
+
+# A model of the wrong corner: the comparison must fail on its figures.
+views-compare-bad:
+	@! env $(VIEWS_COMPARE_SETTINGS) $(VIEWS_KIT) VIEWS_COMPARE_CORNER=$(VIEWS_COMPARE_CORNER) \
+	  VIEWS_COMPARE_OUT=$(VIEWS_DIR)/compare_bad $$(grep -v '^#' $(VIEWS_CASES)/views_wrong_corner.env) \
+	  bash $(VIEWS_SCRIPTS)/views_compare.sh
+	grep -q 'differs by' $(VIEWS_DIR)/compare_bad/comparison.txt
+	! grep -E 'missing|no figure|cannot read|failed' $(VIEWS_DIR)/compare_bad/comparison.txt
