@@ -97,3 +97,14 @@ final: route
 	  openroad -exit -no_init $(FLOW_ROOT)/flow/scripts/place_image.tcl > $(FLOW_WORK)/6_final_image.log 2>&1
 	test -s $(FLOW_WORK)/6_final.png
 	$(STAMPS) record $(FLOW_RESULTS) final
+
+# Clock tree by sink group on the final database, with sign-off's extraction
+.PHONY: clock-report
+CLOCK_REPORT_SPEF_DIR ?= $(FLOW_ROOT)/build/signoff/full/parasitics
+clock-report:
+	for corner in slow fast; do \
+	  spef=$(CLOCK_REPORT_SPEF_DIR)/$$( [ $$corner = slow ] && echo SS || echo FF ).spef; \
+	  CLOCK_REPORT_ODB=6_final.odb CLOCK_REPORT_SDC=6_final.sdc CLOCK_REPORT_SPEF=$$spef CLOCK_REPORT_CORNER=$$corner \
+	    $(ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/clock_report.tcl run > $(FLOW_WORK)/clock_report_$$corner.log 2>&1 || exit 1; \
+	  sed -n '/^corner /,$$p' $(FLOW_WORK)/clock_report_$$corner.log | grep -v -e '^make' -e '^\[' | tee $(FLOW_WORK)/clock_report_$$corner.txt; \
+	done
