@@ -76,11 +76,15 @@ resize: place
 .PHONY: cts route final
 
 # The shift pass rewrites the tree stage's database before ORFS copies it on.
+# It runs only when the stage has no stamp, since a rewritten database is newer
+# than the routing stages and ORFS would build them again.
 cts: resize
 	$(ORFS) $(FLOW_RESULTS)/4_1_cts.odb
-	$(ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/shift_hold.tcl run > $(FLOW_WORK)/4_1_shift_hold.log 2>&1
-	test -s $(FLOW_RESULTS)/4_1_cts_shift.odb
-	mv $(FLOW_RESULTS)/4_1_cts_shift.odb $(FLOW_RESULTS)/4_1_cts.odb
+	if [ ! -e $(FLOW_RESULTS)/.stamp_cts ]; then \
+	  $(ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/shift_hold.tcl run > $(FLOW_WORK)/4_1_shift_hold.log 2>&1 && \
+	  test -s $(FLOW_RESULTS)/4_1_cts_shift.odb && \
+	  mv $(FLOW_RESULTS)/4_1_cts_shift.odb $(FLOW_RESULTS)/4_1_cts.odb; \
+	fi
 	$(STAMPS) record $(FLOW_RESULTS) cts
 
 route: cts
