@@ -92,7 +92,11 @@ route: cts
 	$(ORFS) $(FLOW_RESULTS)/5_route.odb
 	$(STAMPS) record $(FLOW_RESULTS) route
 
-final: route
+# Post-route ECO: hold, slew and port buffers on the routed database
+-include $(FLOW_ROOT)/flow/eco.mk
+eco: route
+
+final: eco
 	$(ORFS) finish
 	test -s $(FLOW_RESULTS)/6_final.odb
 	test -s $(FLOW_RESULTS)/6_final.gds
