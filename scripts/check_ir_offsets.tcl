@@ -394,6 +394,18 @@ puts [format "FIGURE ir_drop_offsets_pct %.3f" $percent]
 if { [info exists ::env(IR_MAP_PNG)] && $::env(IR_MAP_PNG) != "" } {
   write_map_png $voltage_file [string range $label end-2 end] $::env(IR_MAP_PNG)
   puts "picture $::env(IR_MAP_PNG)"
+
+  # Each rail at its own worst offset, beside the overall picture
+  foreach net_name {VDD VSS} {
+    set rail_cases [lsearch -all -inline -glob $cases "* *_$net_name *"]
+    if { [llength $rail_cases] == 0 } {
+      continue
+    }
+    lassign [lindex [lsort -real -decreasing -index 0 $rail_cases] 0] rail_percent rail_label rail_file
+    set rail_png "[file rootname $::env(IR_MAP_PNG)]_$net_name.png"
+    write_map_png $rail_file $net_name $rail_png
+    puts [format "worst %s %.3f%% at %s, picture %s" $net_name $rail_percent $rail_label $rail_png]
+  }
 }
 
 if { [llength $unfed] > 0 } {
