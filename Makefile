@@ -39,8 +39,10 @@ ci:
 signoff: final
 	bash scripts/run_signoff.sh
 
+# The whole run writes its figures to runs/signoff.csv, which is committed
+# with the run's record, and a later --release run compares against them.
 signoff-run:
-	$(SIGNOFF) --out build/signoff/full -j $(JOBS)
+	$(SIGNOFF) --out build/signoff/full -j $(JOBS) --record
 
 own-checks:
 	bash scripts/run_signoff.sh --own

@@ -1,13 +1,16 @@
 name,figure,value
+greenstone_pf,bench_bank_busy_pct,39.6
 greenstone_pf,bench_chain_conflicts_per_kcycle,69.9
 greenstone_pf,bench_chain_history_reads_per_kcycle,2955
 greenstone_pf,bench_chain_walks_per_kcycle,184.7
-greenstone_pf,bench_conflicts_per_kcycle,531.3
-greenstone_pf,bench_cycles,5008
-greenstone_pf,bench_history_reads_per_kcycle,2567
-greenstone_pf,bench_prefetches_per_kcycle,160
+greenstone_pf,bench_conflicts_per_kcycle,0
+greenstone_pf,bench_cycles,6646
+greenstone_pf,bench_history_reads_per_kcycle,2667.6
+greenstone_pf,bench_prefetch_port_peak_per_kcycle,666.7
+greenstone_pf,bench_prefetches_per_kcycle,665.5
 greenstone_pf,bench_train_events_per_kcycle,500
-greenstone_pf,bench_walks_per_kcycle,198.8
+greenstone_pf,bench_walk_depth_mean,16.05
+greenstone_pf,bench_walks_per_kcycle,166.2
 greenstone_pf,cell_area_um2,6213.68
 greenstone_pf,core_area_um2,23652.7
 greenstone_pf,die_area_um2,25512.1
