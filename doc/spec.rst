@@ -374,8 +374,11 @@ floorplan. Sixteen chains are stitched by location after global placement:
 chains 0 to 14 hold clk_l2 flops, chain 15 the hclk flops. No chain crosses a
 domain or ends on a synchronizer's first stage. Because the scan flop has only
 QN, each flop inverts along the chain. Clock gates are ``ICGx1_ASAP7_75t_R``
-behind a wrapper with SE on ``scan_en``, and every SRAM chip enable is held
-low while ``scan_en`` is high.
+in the RTL, behind a wrapper with SE on ``scan_en``, and every SRAM chip
+enable is held low while ``scan_en`` is high. Each gate drives only its SRAM's
+clock pin, a load of 25 fF that an ICGx1 reaches at about 400 ps against the
+macro's 320 ps limit, so the flow swaps every gate for ``ICGx5_ASAP7_75t_L``
+(about 80 ps at SS) and places it in the channel beside the pin.
 
 Each SRAM clock pin is driven by its own clock gate, enabled in the cycle in
 which the macro is read or written, so the macro's clock energy follows its use.
@@ -443,15 +446,22 @@ buffers, which the request half pays for. Both halves fit in 1,111 ps.
 Clock tree and power grid
 -------------------------
 
-``clk_l2`` enters on the west edge and runs through repeaters without taps to
-the middle of the block. A balanced three-level tree of equal M6 segments then
-reaches eight tap points at the centre plus and minus 94, 47 and 23.5 um, and
-the clock tree builder makes the leaves under every tap to one target latency,
-with each SRAM clock gate as a sink. ``hclk`` has a small tree at the west end.
+``clk_l2`` enters on the west edge, and the clock tree builder makes its whole
+tree from the port, with each SRAM clock gate as a sink. The planned trunk to
+eight tap points could not be used, because the builder leaves every net that
+a buffer already drives untouched. The builder keeps the gates on a tree of
+their own and balances it against the register tree with delay buffers. The
+SRAM clock pins come out a little ahead of the earliest registers, which eases
+hold at the SRAM inputs, and skew over every sink stays within its limit.
+``hclk`` has a small tree at the west end.
 Registers on port paths must lie within 56 ps (5% of the period) of the mean clock arrival.
 
 The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9 for
-power alone. The block is fed from one bump array on a 50 um pitch in both
+power alone. M5 and M6 give each rail a strap every 5.4 um and M7 one every
+10.8 um, since those layers also carry signals. M8 and M9 carry no signals,
+so each rail has a 1.6 um strap every 5.4 um there, and any 16 um bump pad
+covers three straps of its rail on each layer and about nine M8 to M9 via
+arrays. The block is fed from one bump array on a 50 um pitch in both
 directions, whose sites alternate between VDD and VSS in a checkerboard, so
 bumps of one rail are 70.7 um apart on the diagonal and 100 um apart in a row.
 Each bump is a 16 um pad over the M9 straps below it. The array's offset against
