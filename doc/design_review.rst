@@ -9,7 +9,7 @@ the plan added R2-1 and R2-2.
 Bench tests are named by their run (``test=replay``), and flow runs by their
 record in runs/. Every bench run named below passes on the frozen RTL of
 commit edde08a. The clock tree, routing, power and IR figures come from the
-first routed pass, run route_w6u.
+closure pass, run route_w6v, unless a row names another run.
 
 Findings
 --------
@@ -101,8 +101,8 @@ Findings
        included, to one target latency.
      - clock tree run: skew over every clk_l2 sink at SS and FF, and port
        registers against the mean arrival
-     - skew over every sink 49.1 ps at SS and 54.1 ps at FF, port registers
-       within 12 ps of the mean (route_w6u). The tree comes from the tree
+     - skew over every sink 52.5 ps at SS and 53.6 ps at FF, port registers
+       within 17 ps of the mean (route_w6v). The tree comes from the tree
        builder, not the planned trunk, which it skipped (CTS-0105, runs
        cts_trunk).
    * - DR-8
@@ -114,8 +114,9 @@ Findings
        access. The grid is sized on the sign-off total.
      - power report of the virus run, with macro power per instance, before
        the grid is sized
-     - 38.3 mW at SS in the workload run on the routed netlist, 23.0 mW of it
-       in the macros (route_w6u). The grid was not resized from it.
+     - 38.7 mW at SS in the virus run on the routed netlist, 23.4 mW of it
+       in the macros (route_w6v). The upper grid was sized on that total
+       (doc/power.rst).
    * - DR-9
      - Two interleaved arrays put the rails' bumps 35 um apart, and over a
        68 um block each rail's feed depends on where the chip's array falls.
@@ -123,9 +124,9 @@ Findings
      - IR drop is signed off at the worst of several array offsets. The
        per-rail arrays first proposed here were replaced by the R2-1 fix.
      - IR analysis at each bump offset, worst one reported
-     - missed: worst 3.89% on VSS at the offset of 25 um in x and y, where
-       the west end is far from every VSS pad and each pad meets one M8 to M9
-       via (route_w6u)
+     - passes: worst 1.47% on VDD at the offset of 75 um in x and 25 um in
+       y, 1.55% in sign-off at that offset (route_w6v). In route_w6u each
+       VSS pad met one M8 to M9 via and the worst was 3.89%.
    * - R2-1
      - IR sign-off counted twice the bumps that a 50 um pitch gives. With each
        rail on its own 50 um array and VSS offset by 25 um, neighbouring bumps
@@ -136,7 +137,7 @@ Findings
        checked over the pattern's full repeat (0, 25, 50 and 75 um in x, 0 and
        25 um in y).
      - IR analysis at each bump offset
-     - run at all eight offsets, worst 3.89% against 2.4% (route_w6u)
+     - run at all eight offsets, worst 1.47% against 2.4% (route_w6v)
    * - R2-2
      - An asynchronous assertion of ``rst_l2_n`` changed ``trn_ready`` and
        ``pf_valid`` between clock edges, into the setup window of the L2's
@@ -165,26 +166,28 @@ Findings
      - Hold buffers on the SRAM inputs, about 40 ps of the request half at SS,
        are in the budget.
      - clock tree run, hold at FF
-     - passes: no SRAM input misses hold at SS, TT or FF after 5,551 hold
-       buffers (route_w6u)
+     - passes: no SRAM input misses hold at SS, TT or FF (route_w6v). The
+       SRAM clock pins arrive ahead of the registers, and no hold buffer of
+       route_w6u or route_w6v ends on an SRAM input.
    * - L-3
      - The SDFH scan-input checks apply only with SE high, so functional hold
        repair leaves them open.
      - low
      - Hold is repaired in shift mode as well as functional mode.
      - clock tree run, hold in shift mode
-     - missed: ``scan_in[5]`` (-17.1 ps) in both modes, where the stitched
-       chain meets the port without a buffer, and ``rst_l2_n`` into its
-       synchronizer (-45.9 ps) in shift, which the flow does not repair
-       (route_w6u)
+     - every scan port is buffered at stitching and hold is repaired on the
+       shift SDC after the tree (6 buffers, ``rst_l2_n`` among them). One
+       scan input stayed 0.36 ps short at FF in route_w6v, which the ECO
+       stage repairs with the rest under its 6 ps margin.
    * - L-4
      - An SRAM clock pin loads 25 fF.
      - low
      - Each pin is driven by its own clock gate (DR-8), within the 60 ps clock
        slew limit.
      - clock tree run, clock slew
-     - missed: each ICGx1 drives its SRAM clock pin at 384 to 408 ps, over
-       the SRAM's 320 ps limit (route_w6u); the gates are to be sized up
+     - passes: the flow sizes each gate to ICGx5 LVT and places it on the
+       pin, no slew miss remains (route_w6v). The ICGx1 of the RTL drove the
+       pin at 384 to 408 ps (route_w6u).
    * - L-5
      - A core sized from the pre-scan netlist comes out too small.
      - low
@@ -247,7 +250,8 @@ Findings
      - At depth 16 four walkers feed replay at most half a prefetch a cycle,
        so random-address PCs alone never load the prefetch port.
      - low
-     - The power virus mixes random-address PCs with repeating-delta PCs and
-       reports each rate.
+     - The power virus runs 71 PCs whose walks match only at the 16th link,
+       so every walk is full depth and ends in four prefetches.
      - ``test=workload``
-     - passes
+     - passes: 665.5 prefetches per 1,000 cycles against the design's peak
+       of 666.7, mean walk depth 16.05

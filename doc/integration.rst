@@ -4,37 +4,52 @@ greenstone-pf integration notes
 greenstone-pf is the L2 delta-correlation prefetcher of one core, a flat ASAP7
 block with twelve SRAM macros that the chip places 128 times. These notes give
 what chip integration needs to place, clock, power and time it. Measured
-figures come from the first routed pass (run route_w6u), which is not signed
-off. Figures marked *target* have not been measured yet.
+figures come from the closure pass (run route_w6v) unless a figure names
+another run.
 
 Hand-off views
 --------------
 
-The first routed pass gives the layout (``build/flow/results/asap7/greenstone_pf/base/6_final.gds``)
-and the routed database beside it. The other views below are planned for the
-hand-off and have no make target yet.
+``make views`` writes the views from the final routed database, after the ECO
+stage, into ``build/views/``, and ``make signoff`` runs it after the sign-off
+run. ``make views-compare`` reads each timing model back beside the block's
+own netlist and SPEF and compares port timing at SS.
 
-==============  ===========  ==================================================
-view            format       corners or modes
-==============  ===========  ==================================================
-layout          GDS          one
-abstract        LEF          one
-timing model    Liberty      one per corner (SS and FF)
-netlist         Verilog      one, with the scan chains stitched
-parasitics      SPEF         one (ASAP7 has a single RC set)
-constraints     SDC          one per mode (``func`` and ``shift``)
-==============  ===========  ==================================================
+==================================  ===========  ==========================================
+file                                format       contents
+==================================  ===========  ==========================================
+``greenstone_pf.gds``               GDS          filled layout with the SRAMs merged
+``greenstone_pf.lef``               LEF          abstract: signal pins, M1 to M7
+                                                 obstructions, M8 and M9 straps as VDD
+                                                 and VSS pins
+``greenstone_pf_func_ss.lib`` ...   Liberty      one model for each mode (``func``,
+                                                 ``shift``) and corner (SS, FF)
+``greenstone_pf.v``                 Verilog      netlist for simulation and STA
+``greenstone_pf.lvs.v``             Verilog      netlist with supplies, taps and fill
+``greenstone_pf_nominal.spef``      SPEF         extraction with the kit's single RC set
+``greenstone_pf_func.sdc``, shift   SDC          the constraints of each mode
+==================================  ===========  ==========================================
 
-The SRAM macros have only a typical timing view, which we derate by 10% at SS
-and FF. Every figure in the Liberty model that passes through a macro is
-therefore an estimate.
+Each model is written in a session of its own corner, so that the FF model
+never carries SS delays, and from a copy of the mode's SDC without the
+driving cell and the output loads, which would otherwise be counted into
+every arc. The models carry no derate. A model has one clock-to-output arc
+for each output, the late one, so it is optimistic for hold at the top by up
+to 145 ps on ``pf_valid`` (route_w6u). The integrator should budget the top's
+hold against the block's flat netlist and SPEF rather than the model. The
+SRAM macros have only a typical timing view, which we derate by 10% at SS and
+FF, so every figure that passes through a macro is an estimate.
 
 Outline and routing layers
 --------------------------
 
 The core is 360.5 x 65.6 um and the die 364.8 x 69.9 um (5.49:1, long side
-east-west, 54% utilization at the floorplan, 56.4% routed). The twelve macros sit in one row along the south edge. Signals
-and clocks are routed on M1 to M7. M8 and M9 carry power straps alone.
+east-west, 54% utilization at the floorplan, 54.8% routed). The twelve
+macros sit in one row along the south edge. Signals and clocks are routed on
+M2 to M7. M8 and M9 carry power straps alone.
+
+The 243 signal pins sit on two edges: 131 on M4 on the west edge and 112 on
+M5 on the north edge.
 
 The south edge faces the L2 data arrays and carries no pins. The east edge has
 none either. The training and prefetch ports are on the north edge, facing the
@@ -140,8 +155,10 @@ Skew over every clk_l2 sink, SRAM clock pins included, is held within 80 ps at
 SS and FF. The registers on port paths lie within 56 ps (5% of the period) of the mean clock
 arrival, and the port budgets count from that mean. For the chip this means
 the block behaves as if its port registers were clocked at one insertion delay,
-which the Liberty model carries. The clk_l2 insertion delay of the first
-routed pass is 338 to 387 ps at SS and 184 to 238 ps at FF.
+which the Liberty model carries. The clk_l2 insertion delay at the port
+registers is 325 ps at SS and 211 ps at FF on their mean (route_w6v), and
+over every sink it spans 318 to 373 ps at SS and 185 to 241 ps at FF, with
+the SRAM clock pins the earliest. The hclk insertion delay is 58 ps at SS.
 
 Both clocks must run during a reset, because the registers use synchronous
 resets.
@@ -211,11 +228,11 @@ The block holds static drop to 3% per rail at 1.25 times the power-virus power,
 which is 18.9 mV at 0.63 V. Because static drop is linear in current this is
 checked as 2.4% (15.1 mV) at the virus power. That 3% is this block's share of
 the supply budget. In the chip the drops of the levels add, so the chip's own
-grid and the package drop come on top of it and must fit in what remains. In
-the first routed pass the workload run gives 38.3 mW at SS, and the worst
-offset (25 um in x and y) drops 3.89% on VSS, so the grid does not yet meet
-the share. The SRAM power is an estimate, because the macros have a typical
-view only.
+grid and the package drop come on top of it and must fit in what remains.
+The virus run gives 38.7 mW at SS, and the worst offset (75 um in x, 25 um in
+y) drops 1.47% on VDD, 1.84% at 1.25 times the power. doc/power.rst gives
+every offset and rail. The SRAM power is an estimate, because the macros have
+a typical view only.
 
 Besides the macros' Liberty power, the power analysis counts 1.0 mW for each of
 the eight ``fakeram_256x64`` and 0.6 mW for each of the four
@@ -224,7 +241,27 @@ the eight ``fakeram_256x64`` and 0.6 mW for each of the four
 128 copies
 ----------
 
-Every figure of the block is paid 128 times on the chip. The dies of the
-first routed pass take 3.27 mm2 (128 x 25,512 um2), the workload power comes
-to 4.9 W at SS, and the fixed SRAM power above to 1.33 W of it. A strap added to clear a hot spot in one
-block is added in all 128, so straps are kept to what the IR analysis needs.
+Every figure of the block is paid 128 times on the chip. The dies take
+3.27 mm2 (128 x 25,512 um2), 43,345 instances a copy (39,771 cells, 3,562
+taps and 12 macros, fill aside), the virus power comes to 4.96 W at SS, and
+the fixed SRAM power above to 1.33 W of it. The dense M8 and M9 straps cost
+no signal track. M5 to M7 keep their straps at 5.4 and 10.8 um, since each
+strap there is paid in signal tracks in all 128 copies and the drop no longer
+needs them.
+
+Known limitations
+-----------------
+
+* The timing models are optimistic for hold at outputs (one late
+  clock-to-output arc), by up to 145 ps on ``pf_valid`` and 56 ps on
+  ``trn_ready`` (route_w6u). Hold at the top should be checked flat.
+* The SRAM timing and power views are typical only. Paths through a macro
+  carry a 10% derate at SS and FF, and the macros' 23.4 mW is an estimate.
+* The SRAMs are not on the scan chains and the block has no memory test.
+* The clock trunk of the plan (DR-7 in the design review) was not built. The
+  tree builder's tree meets the 80 ps skew limit over every sink (52.5 ps at
+  SS, 53.6 ps at FF).
+* The index epoch repeats after 4,096 laps of the ring (about 18.6 ms at the
+  full event rate), which can cost useless prefetches but no error of
+  function.
+* The IR analysis is static and models no package or bump resistance.

@@ -19,11 +19,12 @@ region        6        global placement  --        --          --             --
 place_w6u     6        resizer (3_4)     +81.4     0           --             --        --   360.5 x 65.6, 53.9%  38,125
 cts_trunk     6        clock tree        --        --          --             --        --   360.5 x 65.6         --
 route_w6u     6        GDS, sign-off     +42.4     0           -17.1 / -45.9  0         0    360.5 x 65.6, 56.4%  48,467
+route_w6v     6        GDS, sign-off     +38.6     0           -0.4 / -0.4    0         0    360.5 x 65.6, 54.8%  43,345
 ============  =======  ================  ========  ==========  =============  ========  ===  ===================  ======
 
 Records: place_w4.rst, place_w6.rst, place_w6r.rst, place_w6s.rst,
-place_w6t.rst, region_trials.rst, place_w6u.rst, cts_trunk.rst and
-route_w6u.rst, with the layout pictures beside them. The placed timing of
+place_w6t.rst, region_trials.rst, place_w6u.rst, cts_trunk.rst,
+route_w6u.rst and route_w6v.rst, with the layout pictures beside them. The placed timing of
 place_w6t rests on an illegal placement (walker cells over the banks). The
 region and cts_trunk rows are trials that failed, and their records give the
 tool's lines. Hold is given as ``func`` / ``shift``, the worst at any corner. For
@@ -31,4 +32,6 @@ route_w6u both figures come from the sign-off timing check on the route_w6u
 database with the constraints of commit f674598 (``scan_in[5]`` in both
 modes, ``rst_l2_n`` in shift). The whole run on that database read -216 ps in
 shift, but with the shift constraints of commit 32ae433, which did not yet
-bound the bridge's held words. The DRC count is the router's.
+bound the bridge's held words. For route_w6v both come from its whole
+sign-off run (constraints of commit 2c4aa95), before the ECO stage. The DRC
+count is the router's.

@@ -21,8 +21,9 @@ sinks (600 leaf buffers, 6 to 7 levels)::
 
 After the tree the flow reads the SDC again, so that port budgets count from
 the built tree, and repairs timing: setup +41.7 ps, and 5,477 hold buffers for
-5,158 endpoints (scan inputs, and the SRAM inputs with their 50 ps hold
-window). Global routing added 74 more, with no overflow (18% of the routing
+5,158 endpoints. (The SRAM inputs were named here among them. Following each
+buffer chain to its end, in route_w6v, found 5,008 of them on scan inputs and
+none on an SRAM input.) Global routing added 74 more, with no overflow (18% of the routing
 resources used, M2 the fullest at 33%). Detailed routing ended with no
 violation after four iterations (13,119, 1,519, 954, 40, 0).
 

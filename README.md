@@ -9,48 +9,55 @@ prefetches within the 4 KB page. It is one flat block on ASAP7 with twelve SRAM
 macros, clocked at 900 MHz (`clk_l2`) with an AHB-Lite register port on
 `hclk`, and the chip carries 128 copies.
 
-![Routed layout](runs/route_w6u.png)
+![Routed layout](runs/route_w6v.png)
 
-The picture is the routed block of run route_w6u (see runs/): the macro row on
+The picture is the routed block of run route_w6v (see runs/): the macro row on
 the south edge, index ways at the west end, history banks in mirrored pairs,
 the walkers over the middle of the history row and the filter and issue queue
 at the east end.
 
 **Status: not signed off.** The RTL is frozen (see the specification, section
-RTL freeze). The first full pass runs from synthesis to a routed, filled
-database and GDS, and one whole `signoff run` has been made on it in both
-modes (`func`, `shift`) at SS, TT and FF. Setup is met in both modes, the
-router leaves no violation, and DRC, LVS, crossings, equivalence, gate-level
-simulation, coverage and mutants pass. Open: hold on a scan port path and on
-the reset pin in shift, the slew at the SRAM clock gates, buffers on four scan ports and IR drop at
-the worst bump offset. Each is listed in `signoff/pending` with its figure,
-and runs/route_w6u.rst gives the causes.
+RTL freeze). The closure pass (run route_w6v) runs from a clean checkout to a
+routed, filled database and GDS, and its whole `signoff run` in both modes
+(`func`, `shift`) at SS, TT and FF ends in SIGNOFF FAIL on one hold miss of
+0.36 ps at FF on a scan input (`scan_in[1]`), which the post-route ECO stage
+now repairs, and on pending rows and recorded figures that the pass made
+stale. Every other check and every own check passes. `signoff/pending` is
+empty.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk_l2 setup | 1.111 ns at SS, 5% OCV | WNS +42.4 ps at SS, extracted (sign-off) | route_w6u, 32ae433 |
-| hold, `func` and `shift` | no miss at any corner | -17.1 ps at SS on `scan_in[5]` to a scan input (no port buffer) in both modes, and -45.9 ps on `rst_l2_n` into its synchronizer in `shift` | route_w6u, e681a53 |
+| clk_l2 setup | 1.111 ns at SS, 5% OCV | WNS +38.6 ps at SS, extracted (sign-off) | route_w6v, 2c4aa95 |
+| hold, `func` and `shift` | no miss at any corner | -0.36 ps at FF on `scan_in[1]` in both modes, +11.8 ps at SS, +6.0 ps at TT; the ECO trial on the same database leaves +6.0 ps at FF in its own timing | route_w6v, 2c4aa95; ECO 044510c |
+| hold buffers | a few per cent of instances | 340 (0.8%) before the ECO, against 5,551 (11%) in route_w6u | route_w6v |
 | placed timing | no worse than -56 ps at SS | +81.4 ps after the resizer, -108.7 ps at global placement | place_w6u, 7db35ff |
-| clk_l2 skew, every sink | at most 80 ps at SS and FF | 49.1 ps at SS, 54.1 ps at FF | route_w6u, own check `make skew` |
-| clock slew | 60 ps at clock pins (TT), the SRAM's 320 ps at its clock pin | 35.6 ps at TT; 384 to 408 ps at SS on the twelve SRAM clock pins (missed) | route_w6u |
+| clk_l2 skew, every sink | at most 80 ps at SS and FF | 52.5 ps at SS, 53.6 ps at FF | route_w6v, own check `make skew` |
+| clock slew | 60 ps at clock pins (TT), the SRAM's 320 ps at its clock pin | 40.9 ps at TT; no pin over its limit at SS (worst 301.9 ps, a walker pin) | route_w6v |
+| slew, capacitance, fanout | none over | none | route_w6v |
+| port buffers | every port | every port, scan ports included | route_w6v |
 | training rate | at least 500 events per 1,000 cycles | 500 | bench test=workload |
-| instances | about 50,000 | 48,467 (44,893 cells, 3,562 taps, 12 macros; fill aside) | route_w6u |
-| outline | 5:1 to 6:1, long side east-west | core 360.5 x 65.6 um (5.49:1), die 364.8 x 69.9 um | place_w6u |
-| utilization | 54% | 56.4% routed, 53.9% placed | route_w6u, own check `make utilization` |
-| SLVT share | at most 25% of instances | 0.08% (35 cells) | route_w6u, own check `make slvt` |
-| routing | signals M1 to M7, no violation | 0 violations after detailed routing, no global-route overflow | route_w6u |
-| static IR drop | 2.4% at the virus power, worst of eight bump offsets | 4.17% on VSS in sign-off at the worst offset (25 um in x and y), 3.89% in our own check, VDD at most 2.32%; at the block's own M9 pins 0.53% (missed) | route_w6u, 1f078db, own check `make ir-offsets` |
-| power | virus power, macros included | 38.3 mW at SS in the workload run (23.0 mW in the macros, an estimate on their typical view) | route_w6u |
-| scan | 16 chains, shift through every chain | 15 chains of 433 to 434 flops on clk_l2, one of 63 on hclk; shift simulation passes | route_w6u, own check `make scan-shift` |
+| prefetch port in the power virus | its peak, 666.7 per 1,000 cycles | 665.5, mean walk depth 16.05 | bench test=workload, 3b31e67 |
+| instances | about 50,000 | 43,345 (39,771 cells, 3,562 taps, 12 macros; fill aside) | route_w6v |
+| outline | 5:1 to 6:1, long side east-west; die at most 25,520 um2 | core 360.5 x 65.6 um (5.49:1), die 364.8 x 69.9 um, 25,512 um2 | route_w6v |
+| utilization | 54% | 54.8% routed, 53.8% placed | route_w6v, own check `make utilization` |
+| SLVT share | at most 25% of instances | 0.09% (34 cells) | route_w6v, own check `make slvt` |
+| routing | signals M1 to M7, no violation | 0 violations after detailed routing, no global-route overflow | route_w6v |
+| static IR drop | 2.4% at the virus power, worst of eight bump offsets | 1.47% on VDD at the worst offset (75 um in x, 25 um in y) in our own check, 1.55% VDD and 1.00% VSS in sign-off at that offset | route_w6v, own check `make ir-offsets` |
+| power | virus power, macros included | 38.7 mW at SS (23.4 mW in the macros, an estimate on their typical view) | route_w6v |
+| scan | 16 chains, shift through every chain | 15 chains of 433 to 434 flops on clk_l2, one of 63 on hclk; shift simulation passes | route_w6v, own check `make scan-shift` |
 | four-state reset | no unknown control output after reset | passes | own check `make four-state` |
-| coverage | 90% of lines and branches | 99.7% lines, 99.6% branches | `make coverage` |
-| mutants | 85% caught, 90% in control | 26 of 30, 19 of 20 in control | `make mutants` |
+| DRC, LVS | no class of error beyond a stock block's | pass | route_w6v |
+| coverage | 90% of lines and branches | 99.7% lines, 99.6% branches | route_w6v |
+| mutants | 85% caught, 90% in control | 26 of 30, 19 of 20 in control | route_w6v |
 
 The walker count is 6, the accepted value nearest the planned 50,000
-instances (trial synthesis in runs/place_w4.rst). The design is flat, so there
-is no flat timing across a hierarchy to check.
+instances (trial synthesis in runs/place_w4.rst); the instance count fell
+from 48,467 to 43,345 when the hold margin stopped buffering scan hops that
+did not miss. The design is flat, so there is no flat timing across a
+hierarchy to check. doc/power.rst gives the virus run's power and IR drop,
+and doc/integration.rst what chip integration needs.
 
 ## Building and testing
 
@@ -67,7 +74,11 @@ writes no check of its own where `signoff` makes one.
 | `make synth`, `floorplan`, `place`, `resize`, `cts`, `route`, `final` | the flow, one saved database a stage, under `build/flow/`; a stage is rebuilt only when its inputs' content changes |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | placed design and flow settings against the floorplan and scan targets |
-| `make signoff` | the flow to GDS, the whole `signoff run`, then our own checks |
+| `make eco` | the post-route ECO stage: hold, slew and port buffers on the routed database, part of `final` |
+| `make signoff` | the flow to GDS with the ECO stage, the whole `signoff run` (its figures go to `runs/signoff.csv`), our own checks and the hand-off views |
+| `make views`, `make views-compare` | the hand-off views under `build/views/`, and their timing models read back against the flat layout (`views-compare-bad` must fail) |
+| `make clock-report` | the clock tree by sink group on the final database |
+| `make ir-sources` | the sign-off's IR feed points from the worst offset of the last `make ir-offsets` |
 | `make own-checks` | our own checks alone on the final database |
 | `make skew`, `utilization`, `slvt`, `ir-offsets`, `scan-shift`, `four-state` | each own check; each has a `-bad` target that must fail on its bad input from `tests/cases/` |
 
@@ -85,6 +96,6 @@ committed files.
 | `flow/` | ORFS configuration and our own Tcl hooks |
 | `scripts/` | own checks, the CI and sign-off step runners, stage stamps |
 | `signoff/` | sign-off configuration, locked limits, pending list |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, power and IR |
 | `runs/` | run table and records |
 | `tests/cases/` | bad inputs for our own checks |
