@@ -146,8 +146,17 @@ It added 64 ``BUFx2_ASAP7_75t_R`` for hold and one buffer in
     ECO placed func FF hold_ps 6.1 misses 0 under_margin 0
     ECO functional shift FF hold_ps 6.0 misses 0 under_margin 0
 
-Its figures after routing are in the release record, which runs the stage as
-part of ``make signoff``.
+The one detailed route of the stage rerouted 130 nets and ended with no
+violation (105 after the first pass over the block, which alone took about
+22 minutes at 6 threads). After routing, from the stage's own extraction::
+
+    ECO after func SS hold_ps 20.9 misses 0
+    ECO after func FF hold_ps 5.8 misses 0 under_margin 1 (haddr[2] to u_ahb_slave/request_word[0]$_DFFE_PP_/D)
+    ECO after shift SS hold_ps 23.0 misses 0
+    ECO after func SS setup_ps 38.6
+
+The trial's database was not taken through the final stage or sign-off. The
+release run (release_1_0) runs the stage as part of ``make signoff``.
 
 Hand-off views
 --------------
