@@ -374,11 +374,13 @@ floorplan. Sixteen chains are stitched by location after global placement:
 chains 0 to 14 hold clk_l2 flops, chain 15 the hclk flops. No chain crosses a
 domain or ends on a synchronizer's first stage. Because the scan flop has only
 QN, each flop inverts along the chain. Clock gates are ``ICGx1_ASAP7_75t_R``
-in the RTL, behind a wrapper with SE on ``scan_en``, and every SRAM chip
-enable is held low while ``scan_en`` is high. Each gate drives only its SRAM's
-clock pin, a load of 25 fF that an ICGx1 reaches at about 400 ps against the
-macro's 320 ps limit, so the flow swaps every gate for ``ICGx5_ASAP7_75t_L``
-(about 80 ps at SS) and places it in the channel beside the pin.
+in the RTL, behind a wrapper with SE on ``scan_en``, so every gate is open in
+shift, and every SRAM chip enable is held low while ``scan_en`` is high. Each
+SRAM gate drives only its SRAM's clock pin, a load of 25 fF that an ICGx1
+reaches at about 400 ps against the macro's 320 ps limit, so the flow swaps
+each SRAM gate for ``ICGx5_ASAP7_75t_L`` (about 80 ps at SS) and places it in
+the channel beside the pin. The register gates are swapped for
+``ICGx2_ASAP7_75t_L`` (see Register clock gating).
 
 Each SRAM clock pin is driven by its own clock gate, enabled in the cycle in
 which the macro is read or written, so the macro's clock energy follows its use.
@@ -386,6 +388,93 @@ which the macro is read or written, so the macro's clock energy follows its use.
 The kit's behavioural SRAM models OR a write into the old word. Simulations of
 the project use a corrected model of each macro, under the macro's own name,
 in which a write replaces the word and a read returns the old word.
+
+Register clock gating
+---------------------
+
+Reason: in release 1.0 every one of the 6,559 scan flops took every ``clk_l2``
+edge. Under the power virus at SS the standard cells drew 15.38 mW, of which the
+flops drew 6.59 mW, the clock buffers 4.50 mW and the tree builder's dummy loads
+0.86 mW: the flops and their tree were 12.0 mW, and the chip pays it 128 times.
+Most of those flops load rarely even under the virus. Each of the filter's 32
+entries takes one write in about 48 cycles at 665.5 prefetches per 1,000
+cycles, each issue-queue slot one in about 24, the configuration registers
+almost never, and a walker's registers at most every other cycle. So the
+registers are grouped by their load condition, and each group whose flops
+repay a gate gets one.
+
+Every gate is a ``pf_clock_gate`` instance (the kit's integrated clock-gating
+cell), whose enable is the group's load condition. Where a group has a
+synchronous reset, the reset is part of the enable, so a gated register still
+clears. ``scan_en`` drives every gate's SE pin and opens it, so the chains shift
+through gated flops exactly as through free ones. Each register keeps its own
+load condition in the RTL behind its gate, so a gate that is open more often
+than its registers load changes power only, never function. Where a load
+condition would come late in the cycle, the enable is a wider condition taken
+from flops: the gate's clock arrives earlier than its flops' clock, by the
+tree below it, and the enable must meet the gate's setup check at SS.
+
+=========================  ==============================================  =====  =====  ==============================================
+group                      registers                                       flops  gates  enable
+=========================  ==============================================  =====  =====  ==============================================
+filter entries             each entry's address                            1,472  32     write stage valid and the pointer on the entry
+filter pointer             entry valid bits, write pointer                 37     1      reset or write stage valid
+issue-queue slots          each stored slot's address                      690    15     not full and the write pointer on the slot
+walker entry (x6)          returned line address and epoch                 318    6      read returning (a flop)
+walker link (x6)           next link and bank, depth and degree limits     162    6      take or read returning
+walker step (x6)           difference, previous address, index, epoch      660    6      take, walk start or check (flops and the take)
+walker trigger (x6)        trigger address                                 276    6      walk start (a flop)
+walker pair (x6)           pair address                                    276    6      entry accepted in its check cycle
+walker deltas (x6)         newest, second and the five recent deltas       672    6      compare cycle (a flop)
+replay buffer              held walk: page, deltas, count, degree, first   117    1      walk taken while replay is busy
+replay walk                walk in replay: page, deltas, count             107    1      walk loaded into replay
+index position             ring slot and lap                               23     1      reset or event
+index lookup               event set, tag, address, slot, lap              97     1      event dispatched
+index resolve              lookup results and fields                       151    1      lookup stage valid (a flop)
+index write                table write fields, insert entry, held offer    137    1      resolve stage valid (a flop)
+intake head, second        buffered events                                 124    2      each entry's load condition
+configuration              enables, depth and degree limits                11     1      reset or register write
+counters (x9)              the three parts, their carries and copies       603    9      reset, clear, increment, carry, or a change
+                                                                                         in the two cycles before (three flops each)
+bridge, clk_l2 side        access fields; held read data                   75     2      reset or start; access (flops)
+bridge, hclk side          read data; held word; held write data           75     3      reset or completion; transfer; PENDING
+=========================  ==============================================  =====  =====  ==============================================
+
+That is 107 register gates on 6,083 of the block's 6,625 flops (91.8%), besides
+the twelve SRAM gates. The counts are the RTL's. The counters' gates take three
+more flops each that remember a recent increment or carry, since a counter's
+delayed copies change in the two cycles after its count does.
+
+Left on the free clock, and why:
+
+* Registers that load in most cycles: the filter's decide and write stages
+  (a candidate may arrive in two cycles of three under the virus), the
+  replay step registers (offset, index, remaining), the pick and take
+  registers, the train's settings copies and per-cycle counts, the counters'
+  increments, and the walkers' event flags.
+* The issue-queue head and ``pf_line_addr``: their load condition takes
+  ``pf_ready``, a late port input.
+* Every control flop with a reset (valid bits, states, pointers), since each
+  loads in most cycles or is too small to repay a gate, and the walker's
+  match count (three flops, loaded from the late match logic).
+* Reset registers and synchronizers, which must see every edge.
+
+Enables from late signals: the walker link and step gates take the take
+from the train's offer logic (from flops, a few gates deep); the intake gates
+take ``trn_valid`` (input budget 500 ps of 1,111); the bridge word gate takes
+``hsel``, ``htrans`` and ``hready`` (input budget 2,000 ps of 4,000 on hclk).
+All other enables are flops or a few gates from flops.
+
+Clock tree: the tree builder starts at both clock ports and goes through every
+gate. It builds a tree below each register gate and counts that tree's delay
+into the gate's place in the tree above, so gated and free flops are balanced
+together, and skew over every sink, gated flops and SRAM pins included, keeps
+its limit of 80 ps. The nets behind the SRAM gates have one sink each and get no
+tree. Before the tree, the pre-CTS script swaps each register gate to
+``ICGx2_ASAP7_75t_L``, the clock buffers' threshold, so that its delay follows
+theirs across corners, with the drive for the first buffers of its subtree.
+The tree builder's dummy loads, which only even out its own branch loads and
+toggle in every cycle, are left out.
 
 Floorplan
 ---------
