@@ -140,6 +140,7 @@ module greenstone_pf #(
   ) u_replay (
     .clk               (clk_l2),
     .rst               (rst_l2),
+    .scan_en           (scan_en),
     .issue_en          (register_issue_en),
     .walk_done         (walk_done),
     .walk_matching     (walk_matching),
@@ -155,6 +156,7 @@ module greenstone_pf #(
   pf_filter u_filter (
     .clk               (clk_l2),
     .rst               (rst_l2),
+    .scan_en           (scan_en),
     .candidate_valid   (candidate_valid),
     .candidate_address (candidate_address),
     .queue_full        (queue_full),
@@ -167,6 +169,7 @@ module greenstone_pf #(
   pf_issue_queue u_issue_queue (
     .clk          (clk_l2),
     .rst          (rst_l2),
+    .scan_en      (scan_en),
     .push_valid   (push_valid),
     .push_address (push_address),
     .full         (queue_full),
@@ -182,6 +185,7 @@ module greenstone_pf #(
   pf_ahb_slave u_ahb_slave (
     .clk               (hclk),
     .rst               (rst_ahb),
+    .scan_en           (scan_en),
     .hsel              (hsel),
     .haddr             (haddr),
     .htrans            (htrans),
@@ -205,6 +209,7 @@ module greenstone_pf #(
   pf_ahb_target u_ahb_target (
     .clk               (clk_l2),
     .rst               (rst_l2),
+    .scan_en           (scan_en),
     .request           (request),
     .request_word      (request_word),
     .request_write     (request_write),
@@ -225,6 +230,7 @@ module greenstone_pf #(
   ) u_registers (
     .clk              (clk_l2),
     .rst              (rst_l2),
+    .scan_en          (scan_en),
     .access_valid     (access_valid),
     .access_write     (access_write),
     .access_word      (access_word),

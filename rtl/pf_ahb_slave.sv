@@ -6,6 +6,7 @@
 module pf_ahb_slave (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        hsel,
   input  logic [11:0] haddr,
   input  logic [1:0]  htrans,
@@ -134,7 +135,41 @@ module pf_ahb_slave (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock gating: the read data loads at completion or the reset, the held
+  // write data in PENDING, and the held word and direction with a transfer.
+  logic rdata_clk;
+  logic rdata_load;
+  logic word_clk;
+  logic word_load;
+  logic wdata_clk;
+  logic wdata_load;
+
+  assign rdata_load = rst | ((state == WAITING) & complete);
+  assign word_load = ~rst & transfer;
+  assign wdata_load = ~rst & (state == PENDING);
+
+  pf_clock_gate u_rdata_gate (
+    .clk       (clk),
+    .enable    (rdata_load),
+    .scan_en   (scan_en),
+    .gated_clk (rdata_clk)
+  );
+
+  pf_clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (word_load),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  pf_clock_gate u_wdata_gate (
+    .clk       (clk),
+    .enable    (wdata_load),
+    .scan_en   (scan_en),
+    .gated_clk (wdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     if (rst) begin
       hrdata <= '0;
     end else if ((state == WAITING) & complete) begin
@@ -144,11 +179,14 @@ module pf_ahb_slave (
 
   // Held fields for the clk_l2 side have no reset, so a reset here can never
   // change them under the other side. They load only while request is low.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     if (!rst && transfer) begin
       request_word <= haddr[11:2];
       request_write <= hwrite;
     end
+  end
+
+  always_ff @(posedge wdata_clk) begin
     if (!rst && state == PENDING) begin
       request_wdata <= hwdata;
     end

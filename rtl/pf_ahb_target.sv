@@ -5,6 +5,7 @@
 module pf_ahb_target (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        request,
   input  logic [9:0]  request_word,
   input  logic        request_write,
@@ -53,23 +54,37 @@ module pf_ahb_target (
 
   assign start = armed & ahb_running_seen & request_seen & ~acknowledge & ~access_valid;
 
+  // Clock gating: the access fields load at a start or the reset, and the
+  // held read data with the access. Both enables come from flops.
+  logic access_clk;
+  logic access_load;
+  logic rdata_clk;
+
+  assign access_load = rst | start;
+
+  pf_clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (access_load),
+    .scan_en   (scan_en),
+    .gated_clk (access_clk)
+  );
+
+  pf_clock_gate u_rdata_gate (
+    .clk       (clk),
+    .enable    (access_valid),
+    .scan_en   (scan_en),
+    .gated_clk (rdata_clk)
+  );
+
   // access and handshake
   always_ff @(posedge clk) begin
     if (rst) begin
       running <= 1'b0;
       access_valid <= 1'b0;
-      access_write <= 1'b0;
-      access_word <= '0;
-      access_wdata <= '0;
       acknowledge <= 1'b0;
     end else begin
       running <= 1'b1;
       access_valid <= start;
-      if (start) begin
-        access_write <= request_write;
-        access_word <= request_word;
-        access_wdata <= request_wdata;
-      end
       if (access_valid) begin
         acknowledge <= 1'b1;
       end else if (!request_seen) begin
@@ -78,8 +93,20 @@ module pf_ahb_target (
     end
   end
 
+  always_ff @(posedge access_clk) begin
+    if (rst) begin
+      access_write <= 1'b0;
+      access_word <= '0;
+      access_wdata <= '0;
+    end else if (start) begin
+      access_write <= request_write;
+      access_word <= request_word;
+      access_wdata <= request_wdata;
+    end
+  end
+
   // held read data, no reset
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rdata_clk) begin
     if (access_valid) begin
       acknowledge_rdata <= access_rdata;
     end

@@ -6,6 +6,7 @@
 module pf_delta_match (
     input  logic             clk,
     input  logic             rst,
+    input  logic             scan_en,
     input  logic             start,
 
     // entry under check, number position+1
@@ -49,17 +50,42 @@ module pf_delta_match (
         end
     end
 
+    // Clock gating: the pair address loads in a check cycle and the deltas in
+    // a compare cycle, each under a gate of its own. The count loads on a
+    // match, from the late match logic, and is three flops, so it stays on the
+    // free clock.
+    logic pair_clk;
+    logic delta_clk;
+
+    pf_clock_gate u_pair_gate (
+        .clk      (clk),
+        .enable   (check),
+        .scan_en  (scan_en),
+        .gated_clk(pair_clk)
+    );
+
+    pf_clock_gate u_delta_gate (
+        .clk      (clk),
+        .enable   (compare),
+        .scan_en  (scan_en),
+        .gated_clk(delta_clk)
+    );
+
     // second holds d1 until d2 is known. A match at entry 3 needs d2 == d1, so
     // the address it is checked against is the same either way.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pair_clk) begin
         if (check) begin
             pair_address <= line_addr - {{30{second[15]}}, second};
         end
+    end
 
+    always_ff @(posedge clk) begin
         if (matched) begin
             count <= (check_position >= 5'd5) ? 3'd4 : 3'(check_position - 5'd1);
         end
+    end
 
+    always_ff @(posedge delta_clk) begin
         if (compare) begin
             if (position == 5'd1) begin
                 newest <= delta;

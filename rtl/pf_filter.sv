@@ -6,6 +6,7 @@
 module pf_filter (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        candidate_valid,
   input  logic [45:0] candidate_address,
   input  logic        queue_full,
@@ -102,7 +103,22 @@ module pf_filter (
     write_address <= decide_address;
   end
 
-  always_ff @(posedge clk) begin
+  // Clock gating. The valid bits and the pointer load on a write or the
+  // reset, and each entry's address only on its own write, about once in 48
+  // cycles under the heaviest workload. Every enable comes from flops.
+  logic pointer_clk;
+  logic pointer_load;
+
+  assign pointer_load = reset_local | write_valid;
+
+  pf_clock_gate u_pointer_gate (
+    .clk       (clk),
+    .enable    (pointer_load),
+    .scan_en   (scan_en),
+    .gated_clk (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
     if (reset_local) begin
       entry_valid <= '0;
       write_pointer <= '0;
@@ -112,10 +128,30 @@ module pf_filter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_valid) begin
-      entry_address[write_pointer] <= write_address;
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic entry_clk;
+    logic entry_load;
+
+    assign entry_load = write_valid & (write_pointer == 5'(i));
+
+    pf_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (entry_load),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    // Each entry is a register of its own, as the entries load on different
+    // gated clocks.
+    logic [45:0] address;
+
+    always_ff @(posedge entry_clk) begin
+      if (entry_load) begin
+        address <= write_address;
+      end
     end
+
+    assign entry_address[i] = address;
   end
 
 endmodule

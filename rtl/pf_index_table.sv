@@ -70,7 +70,25 @@ module pf_index_table (
     logic [10:0] slot;
     logic [11:0] lap;
 
-    always_ff @(posedge clk) begin
+    // Clock gating. The ring position and the three pipeline stages each load
+    // only behind a valid event: the position and the lookup stage with the
+    // event itself, the resolve stage a cycle later and the write stage, with
+    // the held offer and the insert, a cycle after that. Events leave the
+    // intake on even cycles at most, so each gate is open in at most half of
+    // the cycles. The enables are flops, or the intake's dispatch from flops.
+    logic position_clk;
+    logic position_load;
+
+    assign position_load = reset_local | event_valid;
+
+    pf_clock_gate u_position_gate (
+        .clk      (clk),
+        .enable   (position_load),
+        .scan_en  (scan_en),
+        .gated_clk(position_clk)
+    );
+
+    always_ff @(posedge position_clk) begin
         if (reset_local) begin
             slot <= '0;
             lap  <= '0;
@@ -125,6 +143,30 @@ module pf_index_table (
     logic        lookup_forward;
     logic        resolve_valid;
     logic [7:0]  resolve_set;
+    logic        lookup_clk;
+    logic        resolve_clk;
+    logic        write_clk;
+
+    pf_clock_gate u_lookup_gate (
+        .clk      (clk),
+        .enable   (event_valid),
+        .scan_en  (scan_en),
+        .gated_clk(lookup_clk)
+    );
+
+    pf_clock_gate u_resolve_gate (
+        .clk      (clk),
+        .enable   (lookup_valid),
+        .scan_en  (scan_en),
+        .gated_clk(resolve_clk)
+    );
+
+    pf_clock_gate u_write_gate (
+        .clk      (clk),
+        .enable   (resolve_valid),
+        .scan_en  (scan_en),
+        .gated_clk(write_clk)
+    );
 
     always_ff @(posedge clk) begin
         if (reset_local) begin
@@ -136,13 +178,16 @@ module pf_index_table (
         end
     end
 
-    always_ff @(posedge clk) begin
-        lookup_set          <= event_set;
-        lookup_tag          <= event_tag;
-        lookup_line_addr    <= event_line_addr;
-        lookup_slot         <= slot;
-        lookup_lap          <= lap;
-        lookup_lap_previous <= lap - 12'd1;
+    // The lookup fields are read only while lookup_valid stands
+    always_ff @(posedge lookup_clk) begin
+        if (event_valid) begin
+            lookup_set          <= event_set;
+            lookup_tag          <= event_tag;
+            lookup_line_addr    <= event_line_addr;
+            lookup_slot         <= slot;
+            lookup_lap          <= lap;
+            lookup_lap_previous <= lap - 12'd1;
+        end
     end
 
     // Forwarding from the write of the previous event, which lands in this cycle.
@@ -206,19 +251,22 @@ module pf_index_table (
         end
     end
 
-    always_ff @(posedge clk) begin
-        resolve_set       <= lookup_set;
-        resolve_tag       <= lookup_tag;
-        resolve_line_addr <= lookup_line_addr;
-        resolve_slot      <= lookup_slot;
-        resolve_lap       <= lookup_lap;
-        resolve_hit       <= lookup_hit;
-        resolve_live      <= lookup_live;
-        resolve_older     <= lookup_older;
-        resolve_before    <= lookup_before;
-        for (int w = 0; w < WAYS; w++) begin
-            resolve_valid_way[w] <= lookup_way[w].valid;
-            resolve_head[w]      <= lookup_way[w].head;
+    // The resolve fields are read only while resolve_valid stands
+    always_ff @(posedge resolve_clk) begin
+        if (lookup_valid) begin
+            resolve_set       <= lookup_set;
+            resolve_tag       <= lookup_tag;
+            resolve_line_addr <= lookup_line_addr;
+            resolve_slot      <= lookup_slot;
+            resolve_lap       <= lookup_lap;
+            resolve_hit       <= lookup_hit;
+            resolve_live      <= lookup_live;
+            resolve_older     <= lookup_older;
+            resolve_before    <= lookup_before;
+            for (int w = 0; w < WAYS; w++) begin
+                resolve_valid_way[w] <= lookup_way[w].valid;
+                resolve_head[w]      <= lookup_way[w].head;
+            end
         end
     end
 
@@ -304,9 +352,13 @@ module pf_index_table (
     end
 
     // Held through t+4, for the second offer and the insert
-    always_ff @(posedge clk) begin
-        write_set    <= resolve_set;
-        write_fields <= {resolve_tag, resolve_slot, resolve_lap};
+    // The write set and fields are read only behind write_valid, write_mask or
+    // write_keep, which all follow resolve_valid.
+    always_ff @(posedge write_clk) begin
+        if (resolve_valid) begin
+            write_set    <= resolve_set;
+            write_fields <= {resolve_tag, resolve_slot, resolve_lap};
+        end
         if (resolve_valid) begin
             insert_row   <= resolve_slot[10:3];
             insert_entry <= {resolve_line_addr, link, epoch};

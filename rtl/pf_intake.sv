@@ -2,6 +2,7 @@
 module pf_intake (
     input  logic        clk,
     input  logic        rst,
+    input  logic        scan_en,
 
     input  logic        trn_valid,
     input  logic [45:0] trn_line_addr,
@@ -77,10 +78,32 @@ module pf_intake (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Clock gating: each buffer entry loads under its own gate. Both load
+    // conditions take trn_valid, the one port input among their terms.
+    logic head_clk;
+    logic second_clk;
+
+    pf_clock_gate u_head_gate (
+        .clk      (clk),
+        .enable   (head_load),
+        .scan_en  (scan_en),
+        .gated_clk(head_clk)
+    );
+
+    pf_clock_gate u_second_gate (
+        .clk      (clk),
+        .enable   (second_load),
+        .scan_en  (scan_en),
+        .gated_clk(second_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
         if (head_load) begin
             head <= (dispatch & second_valid) ? second : incoming;
         end
+    end
+
+    always_ff @(posedge second_clk) begin
         if (second_load) begin
             second <= incoming;
         end

@@ -3,6 +3,7 @@
 module pf_issue_queue (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        push_valid,
   input  logic [45:0] push_address,
   output logic        full,
@@ -68,10 +69,33 @@ module pf_issue_queue (
   assign write_store = push_valid & ~full & ~load_push;
   assign stored_next = stored + 4'(write_store) - 4'(load_store);
 
-  always_ff @(posedge clk) begin
-    if (!full) begin
-      store[write_pointer] <= push_address;
+  // Clock gating. Only the slot at the write pointer can load, so each slot
+  // has its own gate, enabled from flops. The head register is left on the
+  // free clock: its load condition takes pf_ready, a late port input.
+  for (genvar k = 0; k < STORE; k++) begin : g_slot
+    logic slot_clk;
+    logic slot_load;
+
+    assign slot_load = ~full & (write_pointer == 4'(k));
+
+    pf_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (slot_load),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    // Each slot is a register of its own, as the slots load on different
+    // gated clocks.
+    logic [45:0] address;
+
+    always_ff @(posedge slot_clk) begin
+      if (slot_load) begin
+        address <= push_address;
+      end
     end
+
+    assign store[k] = address;
   end
 
   always_ff @(posedge clk) begin

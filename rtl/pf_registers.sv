@@ -7,6 +7,7 @@ module pf_registers #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        access_valid,
   input  logic        access_write,
   input  logic [9:0]  access_word,
@@ -47,7 +48,8 @@ module pf_registers #(
   logic [4:0] depth_clamped;
   logic [2:0] degree_clamped;
   logic [2:0] status;
-  logic [3:0] increment [COUNTERS];
+  // Packed, so that it stays a plain register rather than a memory
+  logic [COUNTERS-1:0][3:0] increment;
   logic [10:0] part0 [COUNTERS];
   logic [10:0] part1 [COUNTERS];
   logic [9:0] part2 [COUNTERS];
@@ -89,7 +91,20 @@ module pf_registers #(
   end
 
   // control registers
-  always_ff @(posedge clk) begin
+  // Clock gating: they load only at a register write or the reset.
+  logic control_clk;
+  logic control_load;
+
+  assign control_load = reset_local | write;
+
+  pf_clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (control_load),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
     if (reset_local) begin
       train_en <= 1'b1;
       walk_en <= 1'b1;
@@ -149,26 +164,83 @@ module pf_registers #(
   // and delayed copies of the lower ones, which is the exact count two cycles
   // earlier. The bridge needs far longer than that, so a read still returns a
   // count between its address phase and its last wait state.
+  // Clock gating, one gate a counter. A counter's registers change only in
+  // the cycle of a nonzero increment or a carry, and its delayed copies in the
+  // two cycles after one; three flops a counter remember those cycles. In any
+  // other cycle every register of the counter would load its own value, so
+  // its gate stays shut. The enable is built from flops and the clear.
+  logic [COUNTERS-1:0] counter_clk;
+  logic [COUNTERS-1:0] counter_load;
+  logic [COUNTERS-1:0] increment_seen;
+  logic [COUNTERS-1:0] increment_seen_before;
+  logic [COUNTERS-1:0] carry_seen;
+
   always_ff @(posedge clk) begin
-    for (int i = 0; i < COUNTERS; i++) begin
+    if (reset_local) begin
+      increment_seen <= '0;
+      increment_seen_before <= '0;
+      carry_seen <= '0;
+    end else begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        increment_seen[i] <= |increment[i];
+        carry_seen[i] <= carry0[i];
+      end
+      increment_seen_before <= increment_seen;
+    end
+  end
+
+  for (genvar g = 0; g < COUNTERS; g++) begin : g_counter_gate
+    assign counter_load[g] = reset_local | clear[g] | (|increment[g]) | carry0[g] | carry1[g]
+                           | increment_seen[g] | increment_seen_before[g] | carry_seen[g];
+
+    pf_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (counter_load[g]),
+      .scan_en   (scan_en),
+      .gated_clk (counter_clk[g])
+    );
+  end
+
+  // Each counter's parts are registers of their own, as the counters load on
+  // different gated clocks.
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic [10:0] low;
+    logic [10:0] middle;
+    logic [9:0] high;
+    logic low_carry;
+    logic middle_carry;
+    logic [10:0] low_delay1;
+    logic [10:0] low_delay2;
+    logic [10:0] middle_delay1;
+
+    always_ff @(posedge counter_clk[i]) begin
       if (reset_local | clear[i]) begin
-        part0[i] <= '0;
-        part1[i] <= '0;
-        part2[i] <= '0;
-        carry0[i] <= 1'b0;
-        carry1[i] <= 1'b0;
-        part0_delay1[i] <= '0;
-        part0_delay2[i] <= '0;
-        part1_delay1[i] <= '0;
+        low <= '0;
+        middle <= '0;
+        high <= '0;
+        low_carry <= 1'b0;
+        middle_carry <= 1'b0;
+        low_delay1 <= '0;
+        low_delay2 <= '0;
+        middle_delay1 <= '0;
       end else begin
-        {carry0[i], part0[i]} <= {1'b0, part0[i]} + 12'(increment[i]);
-        {carry1[i], part1[i]} <= {1'b0, part1[i]} + 12'(carry0[i]);
-        part2[i] <= part2[i] + 10'(carry1[i]);
-        part0_delay1[i] <= part0[i];
-        part0_delay2[i] <= part0_delay1[i];
-        part1_delay1[i] <= part1[i];
+        {low_carry, low} <= {1'b0, low} + 12'(increment[i]);
+        {middle_carry, middle} <= {1'b0, middle} + 12'(low_carry);
+        high <= high + 10'(middle_carry);
+        low_delay1 <= low;
+        low_delay2 <= low_delay1;
+        middle_delay1 <= middle;
       end
     end
+
+    assign part0[i] = low;
+    assign part1[i] = middle;
+    assign part2[i] = high;
+    assign carry0[i] = low_carry;
+    assign carry1[i] = middle_carry;
+    assign part0_delay1[i] = low_delay1;
+    assign part0_delay2[i] = low_delay2;
+    assign part1_delay1[i] = middle_delay1;
   end
 
   always_comb begin

@@ -9,6 +9,7 @@ module pf_replay #(
 ) (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
   input  logic                          issue_en,
   input  logic [WALKERS-1:0]            walk_done,
   input  logic [WALKERS-1:0]            walk_matching,
@@ -182,7 +183,31 @@ module pf_replay #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock gating: the buffer loads only when a taken walk must wait, and the
+  // walk's page and deltas only when a walk is loaded into replay. The step
+  // registers (offset, index, remaining) move in most active cycles and stay
+  // on the free clock.
+  logic held_clk;
+  logic held_load;
+  logic walk_clk;
+
+  assign held_load = take & ~direct;
+
+  pf_clock_gate u_held_gate (
+    .clk       (clk),
+    .enable    (held_load),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  pf_clock_gate u_walk_gate (
+    .clk       (clk),
+    .enable    (load),
+    .scan_en   (scan_en),
+    .gated_clk (walk_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     if (take && !direct) begin
       held_page <= chosen_page;
       held_deltas <= chosen_deltas;
@@ -204,14 +229,19 @@ module pf_replay #(
   end
 
   // last_step stands for a candidate out of the page or the last one allowed
-  always_ff @(posedge clk) begin
+  always_ff @(posedge walk_clk) begin
     if (load) begin
       page <= load_page;
+      deltas <= load_deltas;
+      delta_count <= load_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
       offset <= first_offset;
       offset_in_page <= first_in_page;
       last_step <= ~first_in_page | (load_degree <= 3'd1);
-      deltas <= load_deltas;
-      delta_count <= load_count;
       delta_index <= (load_count > 3'd1) ? 2'd1 : 2'd0;
       remaining <= load_degree;
     end else if (active && !finishing) begin

@@ -76,6 +76,7 @@ module pf_train #(
     pf_intake u_intake (
         .clk           (clk),
         .rst           (rst),
+        .scan_en       (scan_en),
         .trn_valid     (trn_valid),
         .trn_line_addr (trn_line_addr),
         .trn_pc_sig    (trn_pc_sig),
@@ -181,6 +182,7 @@ module pf_train #(
         pf_walker u_walker (
             .clk           (clk),
             .rst           (rst),
+            .scan_en       (scan_en),
             .take          (take[w]),
             .start_link    (start_link),
             .start_bank    (start_bank),

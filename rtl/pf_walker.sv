@@ -7,6 +7,7 @@
 module pf_walker (
     input  logic             clk,
     input  logic             rst,
+    input  logic             scan_en,
 
     // start
     input  logic             take,
@@ -136,16 +137,79 @@ module pf_walker (
     end
 
     // data, written before it is read
-    always_ff @(posedge clk) begin
-        entry_line_addr <= read_entry[63:18];
-        entry_epoch     <= read_entry[6:0];
-        difference      <= difference_next;
+    // Clock gating, five groups a walker, each enabled from flops or from the
+    // take. The entry registers load in the cycle a read returns, the step
+    // registers in a check cycle or at the start, the trigger once a walk.
+    // Each register keeps its own load condition inside its group, so a gate
+    // that is open more often than needed changes nothing but power.
+    logic entry_clk;
+    logic entry_load;
+    logic link_clk;
+    logic link_load;
+    logic step_clk;
+    logic step_load;
+    logic trigger_clk;
+
+    assign entry_load = read_pending;
+    assign link_load  = take | read_pending;
+    assign step_load  = take | begin_walk | check_pending;
+
+    pf_clock_gate u_entry_gate (
+        .clk      (clk),
+        .enable   (entry_load),
+        .scan_en  (scan_en),
+        .gated_clk(entry_clk)
+    );
+
+    pf_clock_gate u_link_gate (
+        .clk      (clk),
+        .enable   (link_load),
+        .scan_en  (scan_en),
+        .gated_clk(link_clk)
+    );
+
+    pf_clock_gate u_step_gate (
+        .clk      (clk),
+        .enable   (step_load),
+        .scan_en  (scan_en),
+        .gated_clk(step_clk)
+    );
+
+    pf_clock_gate u_trigger_gate (
+        .clk      (clk),
+        .enable   (begin_walk),
+        .scan_en  (scan_en),
+        .gated_clk(trigger_clk)
+    );
+
+    // Entry: used only in the check cycle that follows a return
+    always_ff @(posedge entry_clk) begin
+        if (read_pending) begin
+            entry_line_addr <= read_entry[63:18];
+            entry_epoch     <= read_entry[6:0];
+        end
+    end
+
+    always_ff @(posedge link_clk) begin
         if (take) begin
             entry_link <= start_link;
             entry_bank <= start_bank;
         end else if (read_pending) begin
             entry_link <= read_entry[17:7];
             entry_bank <= bank_of(read_entry[12:7]);
+        end
+
+        // Limits with the take
+        if (take) begin
+            depth_last  <= depth_limit - 5'd1;
+            walk_degree <= degree_limit;
+        end
+    end
+
+    always_ff @(posedge step_clk) begin
+        // The difference is only used in the compare after a check
+        if (check_pending) begin
+            difference <= difference_next;
         end
 
         // Step back. A stale entry ends the walk, so these need not wait for the
@@ -156,22 +220,26 @@ module pf_walker (
             expected_epoch     <= (entry_link < current_index) ? entry_epoch : entry_epoch - 7'd1;
         end
 
-        // Start: limits and first link with the take, the rest from the held offer
+        // Start: first link with the take, the rest from the held offer
         if (take) begin
-            depth_last    <= depth_limit - 5'd1;
-            walk_degree   <= degree_limit;
             current_index <= start_link;
         end
         if (begin_walk) begin
             expected_epoch     <= start_epoch;
             previous_line_addr <= start_trigger;
-            walk_trigger       <= start_trigger;
+        end
+    end
+
+    always_ff @(posedge trigger_clk) begin
+        if (begin_walk) begin
+            walk_trigger <= start_trigger;
         end
     end
 
     pf_delta_match u_match (
         .clk           (clk),
         .rst           (reset_local),
+        .scan_en       (scan_en),
         .start         (begin_walk),
         .check         (accepted),
         .check_position(links),
