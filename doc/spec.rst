@@ -407,9 +407,11 @@ Every gate is a ``pf_clock_gate`` instance (the kit's integrated clock-gating
 cell), whose enable is the group's load condition. Where a group has a
 synchronous reset, the reset is part of the enable, so a gated register still
 clears. ``scan_en`` drives every gate's SE pin and opens it, so the chains shift
-through gated flops exactly as through free ones. Each register keeps its own
-load condition in the RTL behind its gate, so a gate that is open more often
-than its registers load changes power only, never function. Where a load
+through gated flops exactly as through free ones. Where the enable is exactly
+the group's load condition, the registers load on every edge of the gated
+clock and need no hold multiplexer of their own. Where one gate serves
+registers with different conditions (walker link and step, counters), each
+register keeps its own condition behind the gate. Where a load
 condition would come late in the cycle, the enable is a wider condition taken
 from flops: the gate's clock arrives earlier than its flops' clock, by the
 tree below it, and the enable must meet the gate's setup check at SS.

@@ -172,7 +172,7 @@ module pf_ahb_slave (
   always_ff @(posedge rdata_clk) begin
     if (rst) begin
       hrdata <= '0;
-    end else if ((state == WAITING) & complete) begin
+    end else begin
       hrdata <= acknowledge_rdata;
     end
   end
@@ -180,16 +180,12 @@ module pf_ahb_slave (
   // Held fields for the clk_l2 side have no reset, so a reset here can never
   // change them under the other side. They load only while request is low.
   always_ff @(posedge word_clk) begin
-    if (!rst && transfer) begin
-      request_word <= haddr[11:2];
-      request_write <= hwrite;
-    end
+    request_word <= haddr[11:2];
+    request_write <= hwrite;
   end
 
   always_ff @(posedge wdata_clk) begin
-    if (!rst && state == PENDING) begin
-      request_wdata <= hwdata;
-    end
+    request_wdata <= hwdata;
   end
 
 endmodule

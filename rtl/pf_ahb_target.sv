@@ -98,7 +98,7 @@ module pf_ahb_target (
       access_write <= 1'b0;
       access_word <= '0;
       access_wdata <= '0;
-    end else if (start) begin
+    end else begin
       access_write <= request_write;
       access_word <= request_word;
       access_wdata <= request_wdata;
@@ -107,9 +107,7 @@ module pf_ahb_target (
 
   // held read data, no reset
   always_ff @(posedge rdata_clk) begin
-    if (access_valid) begin
-      acknowledge_rdata <= access_rdata;
-    end
+    acknowledge_rdata <= access_rdata;
   end
 
 endmodule

@@ -74,9 +74,7 @@ module pf_delta_match (
     // second holds d1 until d2 is known. A match at entry 3 needs d2 == d1, so
     // the address it is checked against is the same either way.
     always_ff @(posedge pair_clk) begin
-        if (check) begin
-            pair_address <= line_addr - {{30{second[15]}}, second};
-        end
+        pair_address <= line_addr - {{30{second[15]}}, second};
     end
 
     always_ff @(posedge clk) begin
@@ -86,15 +84,13 @@ module pf_delta_match (
     end
 
     always_ff @(posedge delta_clk) begin
-        if (compare) begin
-            if (position == 5'd1) begin
-                newest <= delta;
-            end
-            if (position <= 5'd2) begin
-                second <= delta;
-            end
-            recent <= {recent[3:0], delta};
+        if (position == 5'd1) begin
+            newest <= delta;
         end
+        if (position <= 5'd2) begin
+            second <= delta;
+        end
+        recent <= {recent[3:0], delta};
     end
 
     // Follow k+1 is d(n-2-k) for a match at entry n

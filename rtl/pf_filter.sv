@@ -122,7 +122,7 @@ module pf_filter (
     if (reset_local) begin
       entry_valid <= '0;
       write_pointer <= '0;
-    end else if (write_valid) begin
+    end else begin
       entry_valid[write_pointer] <= 1'b1;
       write_pointer <= write_pointer + 5'd1;
     end
@@ -146,9 +146,7 @@ module pf_filter (
     logic [45:0] address;
 
     always_ff @(posedge entry_clk) begin
-      if (entry_load) begin
-        address <= write_address;
-      end
+      address <= write_address;
     end
 
     assign entry_address[i] = address;

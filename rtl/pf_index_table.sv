@@ -92,7 +92,7 @@ module pf_index_table (
         if (reset_local) begin
             slot <= '0;
             lap  <= '0;
-        end else if (event_valid) begin
+        end else begin
             slot <= slot + 11'd1;
             if (&slot) begin
                 lap <= lap + 12'd1;
@@ -178,16 +178,15 @@ module pf_index_table (
         end
     end
 
-    // The lookup fields are read only while lookup_valid stands
+    // The lookup fields are read only while lookup_valid stands, so they load
+    // only behind an event
     always_ff @(posedge lookup_clk) begin
-        if (event_valid) begin
-            lookup_set          <= event_set;
-            lookup_tag          <= event_tag;
-            lookup_line_addr    <= event_line_addr;
-            lookup_slot         <= slot;
-            lookup_lap          <= lap;
-            lookup_lap_previous <= lap - 12'd1;
-        end
+        lookup_set          <= event_set;
+        lookup_tag          <= event_tag;
+        lookup_line_addr    <= event_line_addr;
+        lookup_slot         <= slot;
+        lookup_lap          <= lap;
+        lookup_lap_previous <= lap - 12'd1;
     end
 
     // Forwarding from the write of the previous event, which lands in this cycle.
@@ -251,22 +250,19 @@ module pf_index_table (
         end
     end
 
-    // The resolve fields are read only while resolve_valid stands
     always_ff @(posedge resolve_clk) begin
-        if (lookup_valid) begin
-            resolve_set       <= lookup_set;
-            resolve_tag       <= lookup_tag;
-            resolve_line_addr <= lookup_line_addr;
-            resolve_slot      <= lookup_slot;
-            resolve_lap       <= lookup_lap;
-            resolve_hit       <= lookup_hit;
-            resolve_live      <= lookup_live;
-            resolve_older     <= lookup_older;
-            resolve_before    <= lookup_before;
-            for (int w = 0; w < WAYS; w++) begin
-                resolve_valid_way[w] <= lookup_way[w].valid;
-                resolve_head[w]      <= lookup_way[w].head;
-            end
+        resolve_set       <= lookup_set;
+        resolve_tag       <= lookup_tag;
+        resolve_line_addr <= lookup_line_addr;
+        resolve_slot      <= lookup_slot;
+        resolve_lap       <= lookup_lap;
+        resolve_hit       <= lookup_hit;
+        resolve_live      <= lookup_live;
+        resolve_older     <= lookup_older;
+        resolve_before    <= lookup_before;
+        for (int w = 0; w < WAYS; w++) begin
+            resolve_valid_way[w] <= lookup_way[w].valid;
+            resolve_head[w]      <= lookup_way[w].head;
         end
     end
 
@@ -353,19 +349,16 @@ module pf_index_table (
 
     // Held through t+4, for the second offer and the insert
     // The write set and fields are read only behind write_valid, write_mask or
-    // write_keep, which all follow resolve_valid.
+    // write_keep, which all follow resolve_valid, so they load with the held
+    // offer and the insert.
     always_ff @(posedge write_clk) begin
-        if (resolve_valid) begin
-            write_set    <= resolve_set;
-            write_fields <= {resolve_tag, resolve_slot, resolve_lap};
-        end
-        if (resolve_valid) begin
-            insert_row   <= resolve_slot[10:3];
-            insert_entry <= {resolve_line_addr, link, epoch};
-            held_link    <= hit_head;
-            held_bank    <= offer_bank;
-            held_epoch   <= hit_older ? epoch : epoch - 7'd1;
-        end
+        write_set    <= resolve_set;
+        write_fields <= {resolve_tag, resolve_slot, resolve_lap};
+        insert_row   <= resolve_slot[10:3];
+        insert_entry <= {resolve_line_addr, link, epoch};
+        held_link    <= hit_head;
+        held_bank    <= offer_bank;
+        held_epoch   <= hit_older ? epoch : epoch - 7'd1;
     end
 
     assign held_trigger = insert_entry[63:18];

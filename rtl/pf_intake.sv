@@ -98,15 +98,11 @@ module pf_intake (
     );
 
     always_ff @(posedge head_clk) begin
-        if (head_load) begin
-            head <= (dispatch & second_valid) ? second : incoming;
-        end
+        head <= (dispatch & second_valid) ? second : incoming;
     end
 
     always_ff @(posedge second_clk) begin
-        if (second_load) begin
-            second <= incoming;
-        end
+        second <= incoming;
     end
 
     assign head_line_addr = head.line_addr;

@@ -90,9 +90,7 @@ module pf_issue_queue (
     logic [45:0] address;
 
     always_ff @(posedge slot_clk) begin
-      if (slot_load) begin
-        address <= push_address;
-      end
+      address <= push_address;
     end
 
     assign store[k] = address;

@@ -111,7 +111,7 @@ module pf_registers #(
       issue_en <= 1'b1;
       depth_limit <= 5'd16;
       degree_limit <= 3'd4;
-    end else if (write) begin
+    end else begin
       if (access_word == WORD_CTRL) begin
         train_en <= access_wdata[0];
         walk_en <= access_wdata[1];

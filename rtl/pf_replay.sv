@@ -208,13 +208,11 @@ module pf_replay #(
   );
 
   always_ff @(posedge held_clk) begin
-    if (take && !direct) begin
-      held_page <= chosen_page;
-      held_deltas <= chosen_deltas;
-      held_count <= chosen_count;
-      held_degree <= chosen_degree;
-      held_first <= chosen_first;
-    end
+    held_page <= chosen_page;
+    held_deltas <= chosen_deltas;
+    held_count <= chosen_count;
+    held_degree <= chosen_degree;
+    held_first <= chosen_first;
   end
 
   // walk in replay
@@ -230,11 +228,9 @@ module pf_replay #(
 
   // last_step stands for a candidate out of the page or the last one allowed
   always_ff @(posedge walk_clk) begin
-    if (load) begin
-      page <= load_page;
-      deltas <= load_deltas;
-      delta_count <= load_count;
-    end
+    page <= load_page;
+    deltas <= load_deltas;
+    delta_count <= load_count;
   end
 
   always_ff @(posedge clk) begin

@@ -137,11 +137,11 @@ module pf_walker (
     end
 
     // data, written before it is read
-    // Clock gating, five groups a walker, each enabled from flops or from the
-    // take. The entry registers load in the cycle a read returns, the step
-    // registers in a check cycle or at the start, the trigger once a walk.
-    // Each register keeps its own load condition inside its group, so a gate
-    // that is open more often than needed changes nothing but power.
+    // Clock gating, four groups here and two in the match, each enabled from
+    // flops or from the take. The entry registers load in the cycle a read
+    // returns and the trigger once a walk, on every edge of their gate. The
+    // link and step gates open for any of their registers' load conditions,
+    // so those registers keep their own conditions behind the gate.
     logic entry_clk;
     logic entry_load;
     logic link_clk;
@@ -184,10 +184,8 @@ module pf_walker (
 
     // Entry: used only in the check cycle that follows a return
     always_ff @(posedge entry_clk) begin
-        if (read_pending) begin
-            entry_line_addr <= read_entry[63:18];
-            entry_epoch     <= read_entry[6:0];
-        end
+        entry_line_addr <= read_entry[63:18];
+        entry_epoch     <= read_entry[6:0];
     end
 
     always_ff @(posedge link_clk) begin
@@ -231,9 +229,7 @@ module pf_walker (
     end
 
     always_ff @(posedge trigger_clk) begin
-        if (begin_walk) begin
-            walk_trigger <= start_trigger;
-        end
+        walk_trigger <= start_trigger;
     end
 
     pf_delta_match u_match (
