@@ -46,3 +46,14 @@ signoff-run:
 
 own-checks:
 	bash scripts/run_signoff.sh --own
+
+# Power by instance group from the whole run's per-instance power. The fixed
+# macro power is the specification's: 1.0 mW for each of the eight 256x64
+# macros and 0.6 mW for each of the four 256x32 macros.
+.PHONY: power-groups power-groups-bad
+POWER_INSTANCES ?= build/signoff/full/power/instances.tsv
+power-groups:
+	python3 scripts/power_groups.py $(POWER_INSTANCES) 10.4
+
+power-groups-bad:
+	! python3 scripts/power_groups.py tests/cases/power_groups_bad.tsv 10.4

@@ -93,6 +93,15 @@ export GREENSTONE_TRUNK_REPEAT = 60
 export GREENSTONE_TREE_OFFSETS = 94 47 23.5
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export GREENSTONE_SRAM_GATE_CELL = ICGx5_ASAP7_75t_L
+export GREENSTONE_REGISTER_GATE_CELL = ICGx2_ASAP7_75t_L
+export GREENSTONE_REGISTER_GATES = 107
+# The tree builder's dummy loads even out its branch loads. On the gated
+# tree they took skew at the tree stage from 73.7 to 66.8 ps (estimated at
+# SS), so they stay, and those behind a gate toggle only while it is open.
+export GREENSTONE_CTS_EXTRA =
+# Early leaf nets of the built tree each get one buffer (post_cts.tcl)
+export GREENSTONE_SKEW_TRIM_CELL = BUFx4_ASAP7_75t_L
+export GREENSTONE_SKEW_TRIM_WINDOW = 50
 export GREENSTONE_SRAM_GATE_CLEARANCE = 2.2
 export PRE_CTS_TCL = $(GREENSTONE_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(GREENSTONE_SCRIPTS)/post_cts.tcl

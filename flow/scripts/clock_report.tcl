@@ -16,33 +16,44 @@ if { [info exists ::env(CLOCK_REPORT_SPEF)] && [file exists $::env(CLOCK_REPORT_
 }
 puts "corner $::env(CLOCK_REPORT_CORNER), parasitics $parasitics"
 
-# Buffer levels from the port
+# Buffer levels from the port, and whether a clock gate lies on the way
 proc clock_levels { pin } {
   set levels 0
+  set gated 0
   set net [get_nets -of_objects $pin]
   while { 1 } {
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if { $driver == "" } {
-      return $levels
+      return [list $levels $gated]
     }
     incr levels
     set cell [get_cells -of_objects $driver]
+    if { [string match ICG* [get_property [get_lib_cells -of_objects $cell] name]] } {
+      set gated 1
+    }
     set input [get_pins -quiet -of_objects $cell -filter "direction == input && name != ENA && name != SE"]
     if { $input == "" } {
-      return $levels
+      return [list $levels $gated]
     }
     set net [get_nets -of_objects [lindex $input 0]]
   }
 }
 
-proc sink_group { name } {
+proc sink_group { name gated } {
   if { [string match *u_ram/clk $name] } { return "SRAM clock pins" }
-  if { [string match *u_icg/CLK $name] } { return "SRAM clock gates" }
+  if { [string match *u_icg/CLK $name] } {
+    if { [string match *u_bank/u_gate/* $name] || [string match *u_way/u_gate/* $name] } {
+      return "SRAM clock gates"
+    }
+    return "register clock gates"
+  }
   foreach unit {u_train/u_index u_train/u_history u_train/g_walker u_train u_replay u_filter u_issue_queue
                 u_registers u_ahb_target u_ahb_slave u_l2_reset} {
-    if { [string match $unit* $name] } { return $unit }
+    if { [string match $unit* $name] } {
+      return [expr { $gated ? "$unit gated" : "$unit free" }]
+    }
   }
-  return other
+  return [expr { $gated ? "other gated" : "other free" }]
 }
 
 set groups [dict create]
@@ -58,12 +69,13 @@ foreach clock_name {clk_l2 hclk} {
     if { $arrival == "" || $arrival == "INF" } {
       continue
     }
-    set key "$clock_name [sink_group $name]"
-    dict lappend groups $key [list $arrival [clock_levels $pin]]
+    lassign [clock_levels $pin] levels gated
+    set key "$clock_name [sink_group $name $gated]"
+    dict lappend groups $key [list $arrival $levels]
   }
 }
 
-puts [format "%-6s %-20s %6s %7s %7s %7s %7s" clock group sinks levels min mean max]
+puts [format "%-6s %-26s %6s %7s %7s %7s %7s" clock group sinks levels min mean max]
 foreach key [lsort [dict keys $groups]] {
   set rows [dict get $groups $key]
   set arrivals [lmap row $rows { lindex $row 0 }]
@@ -72,7 +84,7 @@ foreach key [lsort [dict keys $groups]] {
   foreach arrival $arrivals { set sum [expr { $sum + $arrival }] }
   lassign $key clock
   set group [lrange $key 1 end]
-  puts [format "%-6s %-20s %6d %7s %7.1f %7.1f %7.1f" $clock $group [llength $rows] \
+  puts [format "%-6s %-26s %6d %7s %7.1f %7.1f %7.1f" $clock $group [llength $rows] \
     [expr { [llength $levels] > 1 ? "[lindex $levels 0]-[lindex $levels end]" : $levels }] \
     [tcl::mathfunc::min {*}$arrivals] [expr { $sum / [llength $arrivals] }] [tcl::mathfunc::max {*}$arrivals]]
 }

@@ -18,7 +18,19 @@ proc eco_load {odb} {
   set_layer_rc -layer M9 -resistance 8.9e-3
   set ::clock_tree_built 1
   log_cmd source $::env(ECO_SDC)
+  greenstone_free_scan_enable
   set_propagated_clock [all_clocks]
+}
+
+# The shift SDC holds scan_en at 1. OpenSTA then passes no clock edge through
+# a clock gate, whose SE pin it drives, so every register behind a gate would
+# go untimed here. scan_en is freed again: the flop's scan input is timed as
+# before, and its functional input as well, at the shift clock.
+proc greenstone_free_scan_enable {} {
+  if { $::eco_mode == "shift" } {
+    unset_case_analysis [get_ports scan_en]
+    puts "scan_en freed from its case value for timing through the clock gates"
+  }
 }
 
 # Extracted parasitics

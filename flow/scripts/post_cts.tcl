@@ -7,6 +7,10 @@ set ::clock_tree_built 1
 source $::env(GREENSTONE_SDC)
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] skew_trim.tcl]
+source $::env(GREENSTONE_SDC)
+estimate_parasitics -placement
+
 report_clock_min_period
 report_worst_slack -max
 report_worst_slack -min

@@ -9,19 +9,38 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set gate_master [[ord::get_db] findMaster $::env(GREENSTONE_SRAM_GATE_CELL)]
 set gate_clearance [expr { round($::env(GREENSTONE_SRAM_GATE_CLEARANCE) * $dbu) }]
+set register_master [[ord::get_db] findMaster $::env(GREENSTONE_REGISTER_GATE_CELL)]
 set gates 0
+set register_gates 0
+set register_sinks 0
 foreach inst [$block getInsts] {
   if { ![string match ICG* [[$inst getMaster] getName]] } {
     continue
   }
   set sram_pin ""
+  set sinks 0
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr sinks
+    }
     if { [string match fakeram* [[[$iterm getInst] getMaster] getName]] } {
       set sram_pin $iterm
     }
   }
   if { $sram_pin == "" } {
-    utl::error FLW 951 "Clock gate [$inst getName] drives no SRAM clock pin."
+    # Register gate: the tree builder makes the tree below it. The gate takes
+    # the clock buffers' threshold, so that its delay follows theirs across
+    # the corners, and the drive that the subtree's first buffers need.
+    if { $sinks == 0 } {
+      utl::error FLW 953 "Clock gate [$inst getName] drives nothing."
+    }
+    $inst swapMaster $register_master
+    incr register_gates
+    incr register_sinks $sinks
+    continue
+  }
+  if { $sinks != 1 } {
+    utl::error FLW 951 "SRAM clock gate [$inst getName] drives $sinks pins, expected its SRAM's alone."
   }
   $inst swapMaster $gate_master
 
@@ -43,6 +62,11 @@ foreach inst [$block getInsts] {
 if { $gates != 12 } {
   utl::error FLW 952 "Found $gates SRAM clock gates, expected 12."
 }
+puts [format "Register clock gates: %d, %s, %d clock pins behind them" \
+  $register_gates [$register_master getName] $register_sinks]
+if { $register_gates != $::env(GREENSTONE_REGISTER_GATES) } {
+  utl::error FLW 954 "Found $register_gates register clock gates, expected $::env(GREENSTONE_REGISTER_GATES)."
+}
 
 # The platform's clock estimate is 51 ohm/um, far above M5's; the trunk and
 # the upper tree run on M5 and M6.
@@ -51,10 +75,13 @@ set_wire_rc -clock -layer M5
 if { $::env(GREENSTONE_CLOCK_TRUNK) } {
   source [file join [file dirname [info script]] clock_trunk.tcl]
 } else {
-  # The tree builder starts at both clock ports. Nets behind the SRAM clock
-  # gates are left out, so each gate drives its SRAM directly.
+  # The tree builder starts at both clock ports and goes through every gate.
+  # It builds a tree below each register gate and counts that tree's delay
+  # into the gate's place in the tree above, so that gated and free flops are
+  # balanced. The net behind each SRAM gate has one sink and gets no tree, so
+  # the gate drives its SRAM directly.
   set ::env(CTS_ARGS) [list -sink_clustering_enable \
-    -clk_nets {clk_l2 hclk} \
     -buf_list $::env(CTS_BUF_LIST) \
-    -root_buf $::env(GREENSTONE_TRUNK_CELL)]
+    -root_buf $::env(GREENSTONE_TRUNK_CELL) \
+    {*}$::env(GREENSTONE_CTS_EXTRA)]
 }

@@ -7,6 +7,10 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_1_cts.odb
 set ::clock_tree_built 1
 source $::env(GREENSTONE_SHIFT_SDC)
+# The shift SDC holds scan_en at 1, and OpenSTA then passes no clock edge
+# through a clock gate, whose SE pin it drives. Freed, the registers behind
+# the gates are timed, on their scan inputs as on their functional ones.
+unset_case_analysis [get_ports scan_en]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
