@@ -255,3 +255,105 @@ Findings
      - ``test=workload``
      - passes: 665.5 prefetches per 1,000 cycles against the design's peak
        of 666.7, mean walk depth 16.05
+
+Clock gating review
+-------------------
+
+Release 1.1 adds register clock gating (specification, section Register clock
+gating). Its section, the requirements and the RTL were reviewed by a reviewer
+with no part in them, who hunted for missed loads and clears, enables held
+wrong in shift or reset, timing on the gated branches and the tree's balance.
+The rows give each finding with the test or run that covers it, on commit
+17dd6d8 and run release_1_1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 17 10
+
+   * - ID
+     - finding
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - CG-1
+     - The shift SDC holds ``scan_en`` at 1, and OpenSTA then passes no rising
+       edge through a clock gate, whose SE pin ``scan_en`` drives. Every
+       register behind a gate goes untimed in shift wherever that SDC is
+       read as it stands: a three-cell netlist showed the gated flop's D and
+       SI unchecked and the next SI unconstrained.
+     - high
+     - The flow's shift sessions (the hold pass after the tree and the ECO
+       stage) lift the case on ``scan_en`` after reading the SDC, so the
+       gated registers are timed and repaired there. The SDC stays as the
+       mode's definition for sign-off, which times the registers behind the
+       gates itself.
+     - release_1_1: ``constrained`` and hold in ``shift`` at SS, TT and FF
+     - pending: run release_1_1
+   * - CG-2
+     - A gate enable that lost its reset term goes unseen by the benches:
+       with ``reset_local`` taken out of the filter pointer's enable, all 12
+       bench runs and the four-state simulation still pass. The four-state
+       gate model turns an unknown enable into unknown edges, which run the
+       reset branch anyway, and no bench run resets in mid-stream and then
+       looks at stale filter entries.
+     - medium
+     - None in the RTL, whose every reset-bearing gate (filter pointer, index
+       position, configuration, counters, both bridge halves) has its reset
+       in the enable, as checked by the reviewer line by line. The bench is
+       locked for this release, so the missing test (a mid-stream
+       ``rst_l2_n`` followed by a replay of the same stream, expecting the
+       same prefetches) is listed as a weakness.
+     - not covered by a test
+     - open
+   * - CG-3
+     - The intake gates take ``trn_valid`` and the hclk bridge gates take
+       ``hsel``, ``htrans``, ``hready`` and ``hresetn``. A gate's clock comes
+       earlier than its flops', so these enables have less time than a flop
+       on the same port would.
+     - medium
+     - None needed if the clock-gating setup checks meet at SS.
+     - release_1_1: setup at SS in ``func`` (clock-gating checks included)
+     - pending: run release_1_1
+   * - CG-4
+     - The walker's take reaches the link and step gates of all six walkers
+       through the index table's offer and the walkers' free flags.
+     - medium
+     - As CG-3.
+     - release_1_1: setup at SS in ``func``
+     - pending: run release_1_1
+   * - CG-5
+     - The tree builder's balance of gated against free branches was
+       unproven.
+     - medium
+     - Gate size and dummy loads chosen at the tree stage (specification,
+       section Register clock gating), then the skew trim after the tree.
+     - release_1_1: own check ``make skew`` at SS and FF, clock report
+     - pending: run release_1_1
+   * - CG-6
+     - The issue-queue slot under the write pointer is open in every cycle
+       the queue is not full, so with ``pf_ready`` high one slot takes most
+       edges, against the estimate of one write in 24 cycles.
+     - low
+     - Power only. The specification states it.
+     - release_1_1: power by instance group
+     - stated
+   * - CG-7
+     - ``hresetn`` asserted near an ``hclk`` edge can upset a bridge gate's
+       latch and give a short clock pulse.
+     - low
+     - None: the held word loads only in IDLE and the held write data only
+       in PENDING, so such a pulse cannot change a word while ``request``
+       is high.
+     - by reasoning
+     - no test
+   * - CG-8
+     - Scan chains are stitched by location before the tree, so a hop often
+       runs from a flop on one gated branch to a flop on another, whose
+       clocks differ by up to the skew.
+     - low
+     - Hold repair buffers those hops (the count of hold buffers that end
+       on a scan input comes from run release_1_1). Re-stitching the chains by clock
+       branch after the tree was not tried.
+     - release_1_1: hold in ``shift``, own check ``make scan-shift``
+     - pending: run release_1_1

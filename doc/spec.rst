@@ -393,15 +393,15 @@ Register clock gating
 ---------------------
 
 Reason: in release 1.0 every one of the 6,559 scan flops took every ``clk_l2``
-edge. Under the power virus at SS the standard cells drew 15.38 mW, of which the
-flops drew 6.59 mW, the clock buffers 4.50 mW and the tree builder's dummy loads
-0.86 mW: the flops and their tree were 12.0 mW, and the chip pays it 128 times.
-Most of those flops load rarely even under the virus. Each of the filter's 32
-entries takes one write in about 48 cycles at 665.5 prefetches per 1,000
-cycles, each issue-queue slot one in about 24, the configuration registers
-almost never, and a walker's registers at most every other cycle. So the
-registers are grouped by their load condition, and each group whose flops
-repay a gate gets one.
+edge. Under the power virus at SS the standard cells drew 15.38 mW, of which
+the flops drew 6.59 mW, the clock buffers 4.50 mW and the tree builder's dummy
+loads 0.86 mW: the flops and their tree were 12.0 mW, and the chip pays it 128
+times. Most of those flops load rarely even under the virus. Each of the
+filter's 32 entries takes one write in about 48 cycles at 665.5 prefetches per
+1,000 cycles, each issue-queue slot only while the write pointer stands on it,
+the configuration registers almost never, and a walker's registers at most
+every other cycle. So the registers are grouped by their load condition, and
+each group whose flops repay a gate gets one.
 
 Every gate is a ``pf_clock_gate`` instance (the kit's integrated clock-gating
 cell), whose enable is the group's load condition. Where a group has a
@@ -461,22 +461,26 @@ Left on the free clock, and why:
   match count (three flops, loaded from the late match logic).
 * Reset registers and synchronizers, which must see every edge.
 
-Enables from late signals: the walker link and step gates take the take
-from the train's offer logic (from flops, a few gates deep); the intake gates
-take ``trn_valid`` (input budget 500 ps of 1,111); the bridge word gate takes
-``hsel``, ``htrans`` and ``hready`` (input budget 2,000 ps of 4,000 on hclk).
-All other enables are flops or a few gates from flops.
+Enables from late signals: the walker link and step gates take the take from
+the train's offer logic (from flops, a few gates deep); the intake gates take
+``trn_valid`` (input budget 500 ps of 1,111); the bridge word gate takes
+``hsel``, ``htrans`` and ``hready`` (input budget 2,000 ps of 4,000 on hclk),
+and the three bridge gates on hclk take ``hresetn`` directly. All other enables
+are flops or a few gates from flops. The slot under the issue queue's write
+pointer is open in every cycle the queue is not full, and with ``pf_ready``
+high the queue stays empty and the pointer still, so under the virus one slot's
+46 flops take most edges.
 
 Clock tree: the tree builder starts at both clock ports and goes through every
-gate. It builds a tree below each register gate and counts that tree's delay
-into the gate's place in the tree above, so gated and free flops are balanced
-together, and skew over every sink, gated flops and SRAM pins included, keeps
-its limit of 80 ps. The nets behind the SRAM gates have one sink each and get no
-tree. Before the tree, the pre-CTS script swaps each register gate to
-``ICGx2_ASAP7_75t_L``, the clock buffers' threshold, so that its delay follows
-theirs across corners, with the drive for the first buffers of its subtree.
-The tree builder's dummy loads, which only even out its own branch loads and
-toggle in every cycle, are left out.
+gate. It builds a subtree below each register gate and places the gates on a
+tree of their own, balanced against the free registers (see Clock tree and
+power grid for the trim that follows). Before the tree, the pre-CTS script
+swaps each register gate to ``ICGx2_ASAP7_75t_L``, the clock buffers'
+threshold, so that its delay follows theirs across corners. Of the gate sizes
+tried at the tree stage on one placement (estimated at SS, before the trim),
+``ICGx2`` with the tree builder's dummy loads gave 66.8 ps of skew, ``ICGx4``
+with them 77.5 ps and ``ICGx4`` without them 73.7 ps, so ``ICGx2`` is used and
+the dummy loads stay. Those behind a gate toggle only while it is open.
 
 Floorplan
 ---------
@@ -538,13 +542,18 @@ Clock tree and power grid
 -------------------------
 
 ``clk_l2`` enters on the west edge, and the clock tree builder makes its whole
-tree from the port, with each SRAM clock gate as a sink. The planned trunk to
-eight tap points could not be used, because the builder leaves every net that
-a buffer already drives untouched. The builder keeps the gates on a tree of
-their own and balances it against the register tree with delay buffers. The
-SRAM clock pins come out a little ahead of the earliest registers, which eases
-hold at the SRAM inputs, and skew over every sink stays within its limit.
-``hclk`` has a small tree at the west end.
+tree from the port. The planned trunk to eight tap points could not be used,
+because the builder leaves every net that a buffer already drives untouched.
+The builder treats every clock gate as a sink of a tree of its own, builds a
+subtree below each register gate, and balances the gate tree against the tree
+of the free registers with delay buffers. Each SRAM gate drives its SRAM's clock
+pin alone and gets no subtree. That balance is coarse: after the tree a few
+walker and index groups arrived 50 to 60 ps ahead of the latest sinks. The flow
+then trims skew: each leaf net whose registers all arrive more than 50 ps
+ahead of the latest sink, and whose latest register would still be early
+after the delay, gets one ``BUFx4_ASAP7_75t_L`` between its driver and its
+registers (about 20 ps), and the arrivals are taken again before the next
+round. ``hclk`` has a small tree at the west end.
 Registers on port paths must lie within 56 ps (5% of the period) of the mean clock arrival.
 
 The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9 for
@@ -573,6 +582,14 @@ RTL freeze
 The RTL is frozen at the timing pass that closed placed timing (+81.4 ps
 after the resizer at SS, run place_w6u). Later RTL changes need a reason from
 a report, a review finding or a failing test.
+
+Release 1.1 changes the RTL for power alone: the register clock gating above,
+for the reason given there (the flops and their tree drew 12.0 of the
+standard cells' 15.38 mW under the power virus at SS in release 1.0). Where a
+gate's enable is exactly its registers' load condition, they lost their hold
+multiplexers, which took the synthesized cell area from 5,448.5 to 4,566.9 um2
+and the die from 367.578 x 70.470 um to 354.996 x 68.310 um by the same
+outline rule (54% of the synthesized area with an aspect of 5.5).
 
 Known limitations
 -----------------
