@@ -57,3 +57,18 @@ power-groups:
 
 power-groups-bad:
 	! python3 scripts/power_groups.py tests/cases/power_groups_bad.tsv 10.4
+
+# Power with training idle. Between 1,000 and 3,100 ns the bench's test=ahb
+# run does only register accesses over AHB: the reset's sweep has ended and
+# its first training event comes at 3,178.6 ns. The run's configuration is the
+# sign-off's with that window as its workload.
+.PHONY: power-idle
+POWER_IDLE_DIR := build/power_idle
+POWER_IDLE_CONFIG := $(POWER_IDLE_DIR)/greenstone_pf_idle.toml
+power-idle:
+	mkdir -p $(POWER_IDLE_DIR)
+	sed 's/^workload = "test=workload"$$/workload = "test=ahb"\nfrom_ns = 1000\nto_ns = 3100/' \
+	  $(CONFIG) > $(POWER_IDLE_CONFIG)
+	grep -q '^to_ns = 3100$$' $(POWER_IDLE_CONFIG)
+	signoff run $(POWER_IDLE_CONFIG) --only power --out build/signoff/power_idle -j $(JOBS)
+	python3 scripts/power_groups.py build/signoff/power_idle/power/instances.tsv 10.4
