@@ -12,6 +12,7 @@ all: place
 -include scripts/sim_checks.mk
 -include scripts/layout_checks.mk
 -include scripts/views.mk
+-include scripts/reset_replay.mk
 
 # Function
 lock:

@@ -300,12 +300,21 @@ The rows give each finding with the test or run that covers it, on commit
      - medium
      - None in the RTL, whose every reset-bearing gate (filter pointer, index
        position, configuration, counters, both bridge halves) has its reset
-       in the enable, as checked by the reviewer line by line. The bench is
-       locked for this release, so the missing test (a mid-stream
-       ``rst_l2_n`` followed by a replay of the same stream, expecting the
-       same prefetches) is listed as a weakness.
-     - not covered by a test
-     - open
+       in the enable. The locked bench stays as it is, and a testbench of its
+       own beside it resets in mid-stream and replays one stream after each
+       reset: the same prefetches at the same cycles, the same acceptance
+       cycles and all nine counters must come out as after power-on. It
+       resets with the issue queue full, because an open gate in the reset's
+       first cycle would run the reset branch anyway and hide the fault.
+       With the reset term taken out of the filter pointer, index position,
+       counter or configuration enable, it fails. The two bridge gates
+       (``access_load``, ``rdata_load``) lose their reset term unseen: the
+       access fields are always loaded by a start before they are used, and
+       ``hrdata`` is undefined outside a read's completion.
+     - own check ``make reset-replay`` (three seeds), and
+       ``make reset-replay-bad`` on the filter pointer, index position,
+       counter and configuration edits, both in CI
+     - closed, except the two bridge gates, whose fault no port shows
    * - CG-3
      - The intake gates take ``trn_valid`` and the hclk bridge gates take
        ``hsel``, ``htrans``, ``hready`` and ``hresetn``. A gate's clock comes

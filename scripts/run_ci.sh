@@ -26,6 +26,8 @@ function_steps() {
     step coverage make coverage JOBS=6
     step four_state make four-state
     step four_state_bad make four-state-bad
+    step reset_replay make reset-replay
+    step reset_replay_bad make reset-replay-bad
 }
 
 flow_steps() {
@@ -45,7 +47,7 @@ wait $function_pid $flow_pid
 passed=0
 failed=0
 failures=()
-for name in function mutants coverage four_state four_state_bad place early floorplan floorplan_bad scan_shift; do
+for name in function mutants coverage four_state four_state_bad reset_replay reset_replay_bad place early floorplan floorplan_bad scan_shift; do
     log=build/ci/$name.log
     read -r verdict seconds <build/ci/$name.status 2>/dev/null || { verdict=FAIL; seconds=0; }
     echo "== $name: $verdict ($seconds s)"
