@@ -36,50 +36,21 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 lappend route_args -verbose 1 -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 set_propagated_clock [all_clocks]
 
-# Nets without wires: those of both passes, routed again from their guides
+# Every signal net routed again from its global route
+# An incremental route of the changed nets alone stopped three times with
+# DRT-1231 (a pin without an access point) on nets that the ECO did not touch,
+# and its last attempt was left with 963 spacing violations on the gated
+# subtrees' clock nets. The stage's global routes are kept in the database, so
+# the router starts from those of every net, as in the routing stage.
 set rerouted 0
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr rerouted }
 }
-
-# A routed block can stop with DRT-1231, a pin without an access point, on a
-# net that the ECO did not touch. The nets named there lose their wires too
-# and the router runs again.
-# With nothing to reroute the router is not run, since it would spend most of
-# an hour on a clean block.
-for {set attempt 1} {$rerouted > 0} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {log_cmd detailed_route {*}$route_args} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} break
-  if {$attempt == 3 || ![string match *DRT-1231* $message$output]} {
-    error "detailed_route failed: $message"
-  }
-  set nets {}
-  set block [ord::get_db_block]
-  foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $output] {
-    foreach word [split $line " "] {
-      set word [string trim $word ".,;:'\"()"]
-      if {[$block findNet $word] ne "NULL"} { lappend nets $word }
-      set cut [string last / $word]
-      if {$cut > 0} {
-        set inst [$block findInst [string range $word 0 [expr {$cut - 1}]]]
-        if {$inst ne "NULL"} {
-          set iterm [$inst findITerm [string range $word [expr {$cut + 1}] end]]
-          if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend nets [[$iterm getNet] getName] }
-        }
-      }
-    }
-  }
-  set nets [lsort -unique $nets]
-  if {![llength $nets]} {
-    error "detailed_route stopped with DRT-1231 on no net that could be found"
-  }
-  puts "ECO drt1231 $::eco_mode attempt $attempt nets [llength $nets] wires_destroyed [eco_destroy_wires $nets]: $nets"
-  incr rerouted [llength $nets]
-}
-set violations [expr { $rerouted > 0 ? [drt::detailed_route_num_drvs] : 0 }]
+log_cmd detailed_route {*}$route_args
+set violations [drt::detailed_route_num_drvs]
 puts "ECO nets_rerouted $::eco_mode $rerouted"
 puts "ECO router_violations $violations"
 if {$violations > 0} {
