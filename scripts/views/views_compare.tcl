@@ -90,6 +90,14 @@ if { $side == "model" } {
   }
 }
 views_run $name read_sdc $sdc
+
+# OpenSTA passes no rising edge through a clock gate whose SE pin is held at 1,
+# so the shift SDC's case on scan_en would leave every register behind a gate
+# untimed. It is freed here, as in the flow's shift sessions.
+if { $mode == "shift" } {
+  unset_case_analysis [get_ports scan_en]
+  puts "scan_en freed from its case value for timing through the clock gates"
+}
 set_propagated_clock [all_clocks]
 
 # write_timing_model leaves the SDC's derates out of the model, so both sides

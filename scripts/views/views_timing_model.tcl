@@ -29,6 +29,14 @@ if { [regexp -line {^\s*(set_driving_cell|set_load)\M} $text -> command] } {
   views_fail $name "$sdc has $command, which write_timing_model would count into the arcs"
 }
 views_run $name read_sdc $sdc
+
+# OpenSTA passes no rising edge through a clock gate whose SE pin is held at 1,
+# so the shift SDC's case on scan_en would leave every register behind a gate
+# untimed. It is freed here, as in the flow's shift sessions.
+if { $mode == "shift" } {
+  unset_case_analysis [get_ports scan_en]
+  puts "scan_en freed from its case value for timing through the clock gates"
+}
 set_propagated_clock [all_clocks]
 
 # Source latency would be counted into every arc as well.
