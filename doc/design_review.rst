@@ -287,9 +287,13 @@ The rows give each finding with the test or run that covers it, on commit
        stage) lift the case on ``scan_en`` after reading the SDC, so the
        gated registers are timed and repaired there. The SDC stays as the
        mode's definition for sign-off, which times the registers behind the
-       gates itself.
+       gates itself. The hand-off views read the same SDC, and in release_1_1
+       ``make views-compare`` found no shift-mode figure for ``scan_in[0]``
+       and ``scan_out[0]`` on either side, so the view scripts now free
+       ``scan_en`` in shift too.
      - release_1_1: ``constrained`` and hold in ``shift`` at SS, TT and FF
-     - pending: run release_1_1
+     - closed: no unconstrained endpoint in ``shift``; hold +9.3, +7.8
+       and +4.7 ps at SS, TT and FF
    * - CG-2
      - A gate enable that lost its reset term goes unseen by the benches:
        with ``reset_local`` taken out of the filter pointer's enable, all 12
@@ -323,14 +327,16 @@ The rows give each finding with the test or run that covers it, on commit
      - medium
      - None needed if the clock-gating setup checks meet at SS.
      - release_1_1: setup at SS in ``func`` (clock-gating checks included)
-     - pending: run release_1_1
+     - closed: setup +40.9 ps at SS in ``func``, clock-gating
+       checks included
    * - CG-4
      - The walker's take reaches the link and step gates of all six walkers
        through the index table's offer and the walkers' free flags.
      - medium
      - As CG-3.
      - release_1_1: setup at SS in ``func``
-     - pending: run release_1_1
+     - closed: the worst setup path at SS is this one
+       (``check_pending`` to walker 5's step gate), +40.9 ps
    * - CG-5
      - The tree builder's balance of gated against free branches was
        unproven.
@@ -338,7 +344,8 @@ The rows give each finding with the test or run that covers it, on commit
      - Gate size and dummy loads chosen at the tree stage (specification,
        section Register clock gating), then the skew trim after the tree.
      - release_1_1: own check ``make skew`` at SS and FF, clock report
-     - pending: run release_1_1
+     - skew closed (69.7 ps at SS, 53.8 ps at FF); clock slew at TT
+       open, 43 pins over 60 ps
    * - CG-6
      - The issue-queue slot under the write pointer is open in every cycle
        the queue is not full, so with ``pf_ready`` high one slot takes most
@@ -361,8 +368,9 @@ The rows give each finding with the test or run that covers it, on commit
        runs from a flop on one gated branch to a flop on another, whose
        clocks differ by up to the skew.
      - low
-     - Hold repair buffers those hops (the count of hold buffers that end
-       on a scan input comes from run release_1_1). Re-stitching the chains by clock
+     - Hold repair buffers those hops: 3,122 of the 3,405 hold buffers of
+       release_1_1 end on a scan input, against 404 hold buffers in all of
+       release 1.0. Re-stitching the chains by clock
        branch after the tree was not tried.
      - release_1_1: hold in ``shift``, own check ``make scan-shift``
-     - pending: run release_1_1
+     - open: 3,122 of the 3,405 hold buffers end on a scan input

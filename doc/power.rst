@@ -3,9 +3,11 @@ greenstone-pf power and static IR drop
 
 This note gives the chip's power team the block's power under the power
 virus and the static drop of its grid when fed from the chip's bump array.
-Every figure comes from run route_w6v (runs/route_w6v.rst), the routed block
-before the post-route ECO, with the sign-off power run at SS (0.63 V) and our
-own IR check at each bump offset.
+Every figure comes from run release_1_1 (runs/release_1_1.rst), the routed
+block of release 1.1 after the ECO stage, with register clock gating, with the
+sign-off power run at SS (0.63 V) and our own IR check at each bump offset.
+That run did not pass sign-off (clock slew at TT), and its power and drop do
+not depend on that miss.
 
 The power virus
 ---------------
@@ -39,21 +41,39 @@ netlist with extracted parasitics. The macros' figure rests on the fakeram
 Liberty, which is a typical-only view and charges 1.345 pJ on every clock
 edge that reaches the macro, plus the fixed 1.0 mW for each 256x64 and 0.6 mW
 for each 256x32 macro that the requirements add (10.4 mW). It is an estimate.
+The groups below come from the run's per-instance power (``make
+power-groups``), beside those of release 1.0's run (release_1_0).
 
-==========================  ==========
-group                       power (mW)
-==========================  ==========
-macros (estimate)           23.37
-sequential                  6.59
-clock network               5.43
-combinational               3.34
-total                       38.73
-==========================  ==========
+==================================  ===========  ===========
+group                               1.0 (mW)     1.1 (mW)
+==================================  ===========  ===========
+flops                               6.59         2.38
+clock buffers (``clkbuf*``)         4.50         0.73
+dummy loads (``clkload*``)          0.86         0.25
+tree delay buffers (``delaybuf*``)  0.03         0.32
+clock gates                         0.06         0.14
+combinational, repair and hold      3.34         3.88
+standard cells                      15.37        7.70
+macros, Liberty                     12.97        12.94
+macros, fixed                       10.40        10.40
+total                               38.74        31.05
+==================================  ===========  ===========
 
-By kind, the total is 21.65 mW internal, 4.82 mW switching and 1.86 mW
-leakage in the standard cells and the macros' Liberty power, with the fixed
-macro power on top. The IR analysis uses this total, each instance at its own
-power.
+The register gates close the clock of every register bank that does not
+load, so the flops and the clock buffers below the gates take few edges. The
+free part of the tree, which reaches the gates, the SRAM gates and the 542
+ungated flops, remains. The combinational group grew by the hold buffers of
+scan hops between gated branches (3,122 of 3,405 hold buffers), which toggle
+with their flops in functional mode. By kind, the total is 15.70 mW internal,
+3.03 mW switching and 1.91 mW leakage in the standard cells and the macros'
+Liberty power, with the fixed macro power on top. The IR analysis uses this
+total, each instance at its own power.
+
+With training idle (``make power-idle``: the bench's ``test=ahb`` run from
+1,000 to 3,100 ns, after the reset's sweep, with only register accesses) the
+block draws 14.53 mW, of which 2.58 mW in the standard cells, 1.55 mW of
+macro Liberty power and the fixed 10.4 mW. Most of the 128 copies sit near
+this figure when their cores do not miss.
 
 Bump model
 ----------
@@ -75,42 +95,44 @@ Static drop by offset
 ---------------------
 
 Our own check (``make ir-offsets``), worst drop of each rail in mV and in
-percent of 0.63 V:
+percent of 0.63 V, at the virus power:
 
-==========  ============  ============  ============  ============
-offset      VDD, 1.0x     VSS, 1.0x     VDD, 1.25x    VSS, 1.25x
-==========  ============  ============  ============  ============
-x 0, y 0    5.20, 0.83%   5.91, 0.94%   6.50, 1.03%   7.39, 1.17%
-x 25, y 0   4.99, 0.79%   5.83, 0.93%   6.24, 0.99%   7.29, 1.16%
-x 50, y 0   5.50, 0.87%   5.85, 0.93%   6.88, 1.09%   7.31, 1.16%
-x 75, y 0   5.04, 0.80%   6.18, 0.98%   6.30, 1.00%   7.73, 1.23%
-x 0, y 25   7.72, 1.23%   5.81, 0.92%   9.65, 1.53%   7.26, 1.15%
-x 25, y 25  7.07, 1.12%   5.47, 0.87%   8.84, 1.40%   6.84, 1.09%
-x 50, y 25  6.78, 1.08%   6.26, 0.99%   8.48, 1.35%   7.83, 1.24%
-x 75, y 25  9.26, 1.47%   6.16, 0.98%   11.58, 1.84%  7.70, 1.22%
-==========  ============  ============  ============  ============
+==========  ============  ============
+offset      VDD           VSS
+==========  ============  ============
+x 0, y 0    5.88, 0.93%   6.08, 0.97%
+x 25, y 0   5.72, 0.91%   6.11, 0.97%
+x 50, y 0   5.94, 0.94%   6.14, 0.98%
+x 75, y 0   5.73, 0.91%   6.24, 0.99%
+x 0, y 25   7.83, 1.24%   7.28, 1.16%
+x 25, y 25  6.54, 1.04%   9.35, 1.48%
+x 50, y 25  6.82, 1.08%   7.68, 1.22%
+x 75, y 25  9.63, 1.53%   6.85, 1.09%
+==========  ============  ============
 
-The worst case is VDD at the offset of 75 um in x and 25 um in y, 1.47% at
-the virus power and 1.84% at 1.25 times it, against 3%. VSS is worst at
-50 um in x and 25 um in y, 0.99% and 1.24%. The sign-off run, fed at the
-pads of the 75/25 offset, reads 1.55% on VDD and 1.00% on VSS.
+The worst case is VDD at the offset of 75 um in x and 25 um in y, 1.53% at
+the virus power and 1.91% at 1.25 times it, against 3%. VSS is worst at 25 um
+in x and 25 um in y, 1.48%. The die is 10 um shorter than release 1.0's, so
+at the y offset of 25 um only three or four pads of a rail fall on it, and the
+drop is a little higher than release 1.0's 1.47% despite 20% less power. The
+sign-off release run on the same database, fed at the pads of the 75/25
+offset, reads 1.59% on VDD and 1.16% on VSS.
 
-The worst VDD point is on the west index SRAM (``u_train/u_index/g_way[0]``,
-at 27.1, 23.3 um): at that offset the nearest VDD pads lie about 50 um east,
-and the index ways and the bridge and registers at the west end draw their
-current along M8 from there. The worst VSS points lie on the second index way
-(49.9, 22.9 um) and, at most offsets, on the east end of the history row
-(278.4, 21.6 um), between the last bank and the replay and filter logic. At
-the other offsets the worst VDD points are register-tree clock buffers (for
-example ``clkbuf_6_9__f_clk_l2_regs`` at 64.2, 6.2 um), each the cell furthest
-from its pads. No hot spot stands out beyond these, so no strap was added
-below M8.
+The worst VDD and VSS points are on the west index SRAM
+(``u_train/u_index/g_way[0]``, at 29.2, 23.3 um): at the worst offsets the
+nearest pads lie about 50 um east, and the index ways and the bridge and
+registers at the west end draw their current along M8 from there. At other
+offsets the worst points are the index ways, a clock buffer
+(``clkbuf_1_1_0_clk_l2`` at 212.7, 44.0 um) or a tree delay buffer
+(``u_train/delaybuf_32_clk_l2`` at 105.8, 37.3 um). No hot spot stands out
+beyond these, so no strap was added below M8.
 
 Maps
 ----
 
-runs/route_w6v_ir_vdd.png is the VDD map at its worst offset (75 um in x,
-25 um in y), 2 pixels per um, blue for no drop and red for the worst drop of
+runs/release_1_1_ir_vdd.png is the VDD map at its worst offset (75 um in x,
+25 um in y) and runs/release_1_1_ir_vss.png the VSS map at its own (25 um in
+x, 25 um in y), each 2 pixels per um, blue for no drop and red for the worst drop of
 the map. Grey pixels carry no cell pin, and the dark blocks are the SRAMs,
 whose supply pins are joined from the M5 straps.
 

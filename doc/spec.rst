@@ -507,16 +507,20 @@ east                       none
 
 The core size follows from the synthesised area with flops counted as scan
 flops. Macro area is 7,022 um2 (eight 16.72 x 42 um and four 8.36 x 42 um).
-At RTL freeze synthesis gives 39,800 cells of 5,252.4 um2, or 5,734.8 um2 with
-every flop counted as its SDFHx1 scan twin. The outline at 54% utilization and
-an aspect of 5.5 follows from that:
+At the release 1.1 RTL synthesis gives 32,197 cells of 4,566.9 um2, or
+5,049.9 um2 with every flop counted as its SDFHx1 scan twin. The outline at 54%
+utilization and an aspect of 5.5 follows from that:
 
-* core area (5,734.8 + 7,022.4) / 0.54 = 23,624.4 um2;
-* width sqrt(23,624.4 x 5.5) = 360.46 um, rounded up to the 0.054 um site,
-  360.504 um;
-* height 23,624.4 / 360.504 = 65.53 um, rounded up to the 0.27 um row,
-  65.610 um (243 rows), so the core is 360.504 x 65.610 um (5.49:1);
-* die 364.824 x 69.930 um, with 2.16 um between core and die on every side.
+* core area (5,049.9 + 7,022.4) / 0.54 = 22,356.1 um2;
+* width sqrt(22,356.1 x 5.5) = 350.65 um, rounded up to the 0.054 um site,
+  350.676 um;
+* height 22,356.1 / 350.676 = 63.75 um, rounded up to the 0.27 um row,
+  63.990 um (237 rows), so the core is 350.676 x 63.990 um (5.48:1);
+* die 354.996 x 68.310 um (24,250 um2), with 2.16 um between core and die on
+  every side.
+
+Release 1.0 had 39,800 cells of 5,252.4 um2 (5,734.8 um2 as scan flops), a
+core of 360.504 x 65.610 um and a die of 364.824 x 69.930 um by the same rule.
 
 Signal routing uses M1 to M7. M8 and M9 carry power only.
 
@@ -526,14 +530,14 @@ Link-step budget
 Estimates at SS with 5% derate and 10% on the SRAMs, which have only a typical
 view, with the whole 80 ps of skew taken against the path:
 
-=========  ======================================================================  ========
-half       path                                                                    estimate
-=========  ======================================================================  ========
-return     SRAM clock-to-Q 240, buffer 30, wire 160 um 150, 8:1 mux 130,           693 ps
+=========  ==========================================================================  ========
+half       path                                                                        estimate
+=========  ==========================================================================  ========
+return     SRAM clock-to-Q 240, buffer 30, wire 160 um 150, 8:1 mux 130,               693 ps
            setup 30, uncertainty 33, skew 80
-request    flop clock-to-QN 110, decode and arbitration 180, row mux 70,           718 ps
+request    flop clock-to-QN 110, decode and arbitration 180, row mux 70,               718 ps
            hold buffer 40, wire 160 um 150, SRAM setup 55, uncertainty 33, skew 80
-=========  ======================================================================  ========
+=========  ==========================================================================  ========
 
 The SRAM views ask for 50 ps of hold at every corner, so their inputs take hold
 buffers, which the request half pays for. Both halves fit in 1,111 ps.

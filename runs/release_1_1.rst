@@ -1,0 +1,218 @@
+Release 1.1: register clock gating, one build from a clean checkout
+===================================================================
+
+Release 1.1 gates the register banks (specification, section Register clock
+gating): 107 register gates on 6,083 of 6,625 RTL flops. A clean worktree of
+commit 17dd6d8, with ``build/`` a link to an empty cache folder, ran
+``make signoff`` at the Makefile's thread counts (8 for the flow, 8 for the
+sign-off run). Synthesis, floorplan, placement, the tree and routing
+completed in 75 minutes. Global routing had no overflow, with setup +22.1 ps
+at SS on estimated parasitics, and detailed routing went 12,484, 1,445, 985,
+35 and 0 violations in 40 minutes.
+
+The ECO stage failed in that build. Before any change it read::
+
+    ECO before func SS setup_ps 29.9 (u_train/g_walker[0].u_walker/check_pending$_SDFF_PP0_/QN to u_train/g_walker[5].u_walker/u_step_gate/u_icg/ENA)
+    ECO before func FF hold_ps -12.2 misses 49 under_margin 438 (u_train/u_index/write_fields[3]$_DFF_P_/QN to u_train/u_history/g_bank[3].u_bank/u_ram/wd_in[3])
+
+Hold repair added 390 buffers in the functional pass and 68 in the shift pass.
+The incremental detailed route of the changed nets then stopped three times
+on nets that the ECO had not touched::
+
+    [ERROR DRT-1231] Pin u_train/g_walker\[4\].u_walker/previous_line_addr\[16\]$_DFFE_PP_/SE does not have access point
+    [ERROR DRT-1231] Pin u_registers/g_counter\[8\].middle_delay1\[2\]$_SDFF_PP0_/SE does not have access point
+
+The script destroyed those nets' wires and ran the router again, each time
+from the last attempt's unfinished wiring (832, 1,333 and 1,871 violations in
+the first iteration). The third attempt stalled at 963 violations, nearly all
+of them spacing between the gated subtrees' clock nets, which carry the
+tree's double-spacing rule, and the M1 and M2 rails::
+
+    Error: eco_shift.tcl, 87 detailed routing left 963 violations
+
+In release 1.0 the same stage rerouted 130 nets cleanly in one pass.
+
+Commit ed9b0bd changes the ECO stage to destroy every signal net's wires and
+route the whole block again from its global routes, which the database keeps.
+``make signoff`` was then run again in the same checkout at ed9b0bd. The flow
+inputs of synthesis to routing are identical in the two commits, so the stage
+stamps kept those stages, and the build went on from the ECO stage. The whole
+reroute went 12,522, 1,580, 30, 5 and 0 violations in 32 minutes. So release
+1.1, like release 1.0, was built across two commits (17dd6d8 to routing,
+ed9b0bd from the ECO stage on). Build time, as the two runs measured it:
+2 hours 34 minutes to the failed ECO stage (routing done after 75 minutes),
+then 1 hour 10 minutes from the ECO stage to the end of the own checks.
+
+After the ECO stage::
+
+    ECO after func SS hold_ps 9.3 misses 0 under_margin 0 (u_train/u_index/resolve_hit[3]$_DFF_P_/QN to u_train/u_index/write_mask[1]$_SDFF_PP0_/SI)
+    ECO after func SS setup_ps 40.9 (u_train/g_walker[0].u_walker/check_pending$_SDFF_PP0_/QN to u_train/g_walker[5].u_walker/u_step_gate/u_icg/ENA)
+    ECO after func FF hold_ps 4.7 misses 0 under_margin 31 (u_train/g_walker[5].u_walker/u_match/follow[43]$_DFF_P_/QN to u_train/g_walker[2].u_walker/u_match/follow[43]$_DFF_P_/SI)
+
+Sign-off
+--------
+
+The whole sign-off run failed on two checks::
+
+    SIGNOFF FAIL greenstone_pf (not signed off): 26 passed; failed: ir, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``ir`` could not run on VSS: the bump feed points in the configuration were
+those of release 1.0's die, and one of them (M9 at 78.36, 67.56 um) lies above
+the smaller die's top strap (``power.sources ... lies on no wire of VSS``).
+VDD read 1.59%. ``make ir-offsets`` on this database and ``make ir-sources``
+then wrote the feed points of its worst offset (75 um in x, 25 um in y) into
+the configuration, and the release run below took them.
+
+``clocks`` failed on clock slew at TT, in both modes::
+
+    slew/func/TT fail 108.37 ps (at most 60), u_train/g_walker[5].u_walker/difference[20]$_DFFE_PP_/CLK; 43 of 6577 pins over
+
+Our own read of the same SPEF puts the 43 pins on five nets. 18 pins of a
+leaf net of walker 5's step gate, behind a ``BUFx12f``, reach 108 ps; 25 pins
+on three leaf nets of walker 4's delta gate behind skew-trim ``BUFx4``
+buffers reach 60 to 64 ps; one net drives the index lookup gate's clock pin
+at 70 ps; that leaf net of the top tree spans 138 um (x 68.9 to 206.8 um)
+to reach four gates. The ECO stage repairs slew on signal nets only, and its whole
+reroute rewired the clock nets after the tree's own slew repair. This is the
+release's open item (tb/pending); its fix is a stronger skew-trim buffer and
+a slew repair of the leaf nets in the ECO stage.
+
+Every other check passed, among them setup and hold in both modes at SS, TT
+and FF, the clock-gating checks at SS, skew at the port registers, slew,
+capacitance and fanout on signal nets, DRC, LVS, equivalence (6,577 of 6,577
+register clocks proved), crossings, gate-level simulation of all 12 runs,
+coverage and mutants.
+
+==============================  ====================  ====================
+figure                          release_1_0           release_1_1
+==============================  ====================  ====================
+setup WNS, SS, func / shift     +38.6 / +886.3 ps     +40.9 / +954.6 ps
+hold, func, SS / TT / FF        +20.9 / +11.7 / +5.9  +9.3 / +7.8 / +4.7 ps
+hold, shift, SS / TT / FF       +20.9 / -- / +5.9     +9.3 / +7.8 / +4.7 ps
+global-route overflow           0                     0
+router violations               0                     0
+cells, taps, macros             39,836, 3,562, 12     36,675, 3,428, 12
+instances, fill aside           43,410                40,115
+hold buffers                    404                   3,405
+flops, gated by RTL gates       6,559, none           6,577, 6,020 pins
+cell area, utilization          5,848.7 um2, 54.9%    5,566.8 um2, 56.6%
+die                             364.8 x 69.9 um       355.0 x 68.3 um
+                                25,512 um2            24,250 um2
+power at SS, virus              38.74 mW              31.05 mW
+standard cells alone            15.37 mW              7.70 mW
+power, training idle            not measured          14.53 mW
+IR drop, own, worst offset      1.47% VDD (x75 y25)   1.53% VDD (x75 y25)
+clock skew (own), SS / FF       52.0 / 53.2 ps        69.7 / 53.8 ps
+clock slew at TT (limit 60)     40.9 ps               108.4 ps, 43 pins over
+verdict, whole run              PASS, 27 passed       FAIL: ir, clocks
+==============================  ====================  ====================
+
+Power by group
+--------------
+
+``make power-groups`` on the per-instance power of each whole run, at SS on
+the power virus (``test=workload``). The clock buffers of release 1.1 are
+only the tree builder's ``clkbuf*``; its 73 skew-trim buffers and all hold
+buffers count with the combinational cells.
+
+==================================  ================  ================
+group                               1.0 (mW)          1.1 (mW)
+==================================  ================  ================
+flops                               6.59 (6,559)      2.38 (6,577)
+clock buffers (``clkbuf*``)         4.50 (724)        0.73 (118)
+dummy loads (``clkload*``)          0.86 (496)        0.25 (490)
+tree delay buffers (``delaybuf*``)  0.03              0.32 (48)
+clock gates                         0.06              0.14 (119)
+combinational, repair               3.34              3.88
+standard cells                      15.37             7.70
+macros, Liberty                     12.97             12.94
+macros, fixed                       10.40             10.40
+total                               38.74             31.05
+==================================  ================  ================
+
+The standard cells draw 50% less, against the 30% asked (10.8 mW). The
+combinational group grew by 0.54 mW, mostly the hold buffers of the scan
+hops: 3,122 of the 3,405 hold buffers end on a scan input, because the
+chains were stitched by location before the tree and a hop often crosses from
+one gated branch to another. Their flops' outputs toggle in functional mode
+too, so the buffers draw power there.
+
+``make power-idle`` runs the sign-off's power check on the bench's
+``test=ahb`` run between 1,000 and 3,100 ns, after the reset's sweep and
+before its first training event, where only register accesses run. It read
+14.53 mW: 2.58 mW in the standard cells (0.73 mW in the free clock
+buffers, 0.74 mW in the flops, mostly leakage), 1.55 mW of macro Liberty
+power and the fixed 10.40 mW.
+
+Clock tree by sink group
+------------------------
+
+``make clock-report`` on the final database with the sign-off run's SPEF,
+latency at the clock pins in ps (gates are the gates' own clock pins)::
+
+    clock  group                       sinks  levels   SS min   mean    max    FF min   mean    max
+    clk_l2 SRAM clock gates               12    8-10   336.0   351.7   366.7   214.9   222.5   232.5
+    clk_l2 SRAM clock pins                12    9-11   393.2   409.3   426.1   245.0   252.9   263.7
+    clk_l2 register clock gates          104     4-9   263.5   318.0   352.8   170.8   204.7   224.3
+    clk_l2 u_filter free                 128      11   373.2   390.3   398.2   229.6   246.2   252.9
+    clk_l2 u_filter gated               1509   10-11   378.3   397.1   416.1   236.4   252.7   266.4
+    clk_l2 u_issue_queue gated           690   10-11   381.1   404.6   410.9   237.0   252.6   257.9
+    clk_l2 u_registers gated             614   10-11   383.0   394.2   409.2   241.4   249.2   260.4
+    clk_l2 u_replay gated                224   10-11   391.2   401.0   410.0   241.6   249.0   254.4
+    clk_l2 u_train/g_walker free         144   11-12   383.1   396.5   405.9   229.8   241.3   248.6
+    clk_l2 u_train/g_walker gated       2364    8-12   368.1   400.8   441.4   230.8   253.1   285.0
+    clk_l2 u_train/u_index gated         393    7-11   369.8   390.0   423.5   232.8   248.1   271.6
+    hclk   register clock gates            3       2    55.4    55.6    55.8    31.7    31.8    31.9
+    hclk   u_ahb_slave gated              51       5   116.1   120.5   123.5    66.7    69.6    71.8
+
+(Smaller groups, all inside these ranges, are left out here.) With the
+sign-off SPEF the clk_l2 sinks span 368.1 to 441.4 ps at SS (73.3 ps) and
+228.5 to 285.0 ps at FF (56.5 ps). Our own skew check, on the flow's
+extraction, reads 69.7 and 53.8 ps. The walker groups hold both ends, since
+their gates sit 4 to 9 levels deep in the gate tree.
+
+Own checks
+----------
+
+==================  ===========================================================
+check               result
+==================  ===========================================================
+scan shift          pass, 16 chains (15 of 433 to 434 flops on clk_l2, 63 on hclk)
+four-state reset    pass
+skew                pass, 69.7 ps at SS, 53.8 ps at FF over 6,522 sinks (limit 80)
+utilization         pass, 56.55% (target 54%)
+SLVT                pass, 186 of 36,675 cells, 0.51% (limit 25%)
+IR offsets          pass, worst 1.528% on VDD at x75 y25, VSS 1.483% at x25 y25
+views               pass
+views compare       fail in the run: no shift-mode figure for ``scan_in[0]``
+                    and ``scan_out[0]`` on either side, since the shift SDC's
+                    case on ``scan_en`` stops every edge at the register
+                    gates; pass after the view scripts freed ``scan_en``
+                    (commit b2550e0), every port within 2 ps
+==================  ===========================================================
+
+Pictures: release_1_1.png (layout), release_1_1_ir_vdd.png and
+release_1_1_ir_vss.png (each rail at its worst offset).
+
+Release run
+-----------
+
+``signoff run signoff/greenstone_pf.toml --release`` on the same database,
+with the new feed points::
+
+    SIGNOFF FAIL greenstone_pf (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+With the renewed feed points ``ir`` passed (VDD 1.59%, VSS 1.16%), and the
+record check found all 27 recorded figures equal to the whole run's. The
+clock slew at TT failed as in the whole run.
+
+Open
+----
+
+* Clock slew at TT, 43 pins over 60 ps (above). Not fixed in this release,
+  and listed in tb/pending.
+* The build spans two commits, as release 1.0's did.
+* 3,122 hold buffers on scan hops. Re-stitching the chains by clock branch
+  after the tree was not tried.
+* The register tree's skew rose from 52.0 to 69.7 ps at SS; it keeps its
+  80 ps limit.
