@@ -72,10 +72,16 @@ leaf net of walker 5's step gate, behind a ``BUFx12f``, reach 108 ps; 25 pins
 on three leaf nets of walker 4's delta gate behind skew-trim ``BUFx4``
 buffers reach 60 to 64 ps; one net drives the index lookup gate's clock pin
 at 70 ps; that leaf net of the top tree spans 138 um (x 68.9 to 206.8 um)
-to reach four gates. The ECO stage repairs slew on signal nets only, and its whole
-reroute rewired the clock nets after the tree's own slew repair. This is the
-release's open item (tb/pending); its fix is a stronger skew-trim buffer and
-a slew repair of the leaf nets in the ECO stage.
+to reach four gates. The same read of the routed database before the ECO
+stage (``5_route_pre_eco.odb``, extracted with the same rules) gives the same
+five nets and 106.7 ps at walker 5's pin, so the ECO's whole reroute did not
+cause the miss. The flow sets no clock slew target of its own, so the tree
+builder, the skew trim and the repairs hold clock nets only to the cells'
+320 ps limit, and nothing in the flow measured these leaf nets against 60 ps
+at TT. Release 1.0's tree met it with 40.9 ps, without gates or trim. This is the
+release's open item (tb/pending). Its fix belongs in the tree stage: a clock
+slew limit of 60 ps at TT for the tree builder and the skew trim, a buffer
+that splits each long leaf net, and skew-trim buffers sized by their load.
 
 Every other check passed, among them setup and hold in both modes at SS, TT
 and FF, the clock-gating checks at SS, skew at the port registers, slew,
