@@ -6,7 +6,7 @@ block with twelve SRAM macros that the chip places 128 times. These notes give
 what chip integration needs to place, clock, power and time it. Measured
 figures come from the release 1.1 build (run release_1_1) unless a figure
 names another run. That build did not pass sign-off: 43 clock pins miss the
-60 ps clock slew limit at TT (worst 108.4 ps), which the next build repairs.
+60 ps clock slew limit at TT (worst 108.4 ps), which stays open.
 
 Hand-off views
 --------------
