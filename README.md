@@ -24,8 +24,8 @@ slew at TT misses its 60 ps limit on 43 of 6,577 clock pins (108.4 ps worst),
 and the IR check's feed points were still release 1.0's. The feed points are
 renewed; the clock slew stands open in `tb/pending` with its figure and
 cause. Every own script passes, the comparison of the timing views with the
-layout after a fix to the view scripts' shift mode. Release 1.0 (commit d5f5255) remains the
-signed-off release.
+layout after a fix to the view scripts' shift mode. Release 1.0 (commit
+d5f5255) remains the signed-off release.
 
 ## Targets and results
 
