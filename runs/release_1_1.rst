@@ -78,7 +78,12 @@ five nets and 106.7 ps at walker 5's pin, so the ECO's whole reroute did not
 cause the miss. The flow sets no clock slew target of its own, so the tree
 builder, the skew trim and the repairs hold clock nets only to the cells'
 320 ps limit, and nothing in the flow measured these leaf nets against 60 ps
-at TT. Release 1.0's tree met it with 40.9 ps, without gates or trim. This is the
+at TT. Release 1.0's tree met it with 40.9 ps, without gates or trim.
+The tree stage's own database (``4_cts.odb``) with the platform's wire
+estimate at TT already shows 10 clock pins over 60 ps on ten leaf nets,
+among them the three leaves of walker 5's step gate (83 to 85 ps) and the
+gate-feeding leaves of the top tree (up to 102 ps at the index lookup gate),
+so a check and a repair at the tree stage can catch them. This is the
 release's open item (tb/pending). Its fix belongs in the tree stage: a clock
 slew limit of 60 ps at TT for the tree builder and the skew trim, a buffer
 that splits each long leaf net, and skew-trim buffers sized by their load.
