@@ -83,7 +83,17 @@ The tree stage's own database (``4_cts.odb``) with the platform's wire
 estimate at TT already shows 10 clock pins over 60 ps on ten leaf nets,
 among them the three leaves of walker 5's step gate (83 to 85 ps) and the
 gate-feeding leaves of the top tree (up to 102 ps at the index lookup gate),
-so a check and a repair at the tree stage can catch them. This is the
+so a check and a repair at the tree stage can catch them.
+
+One trial at the tree stage (run cts_slew_d25, from release_1_1's placed
+database, judged on the same estimate) capped the tree builder's clusters at
+25 um (``-sink_clustering_max_diameter 25``) and made the skew trim use
+``BUFx6f``. The top tree's leaves to the gates improved (the index lookup
+gate from 102 to 63 ps), but the three leaves below walker 5's step gate
+stayed at 83 to 85 ps, unchanged to the picosecond, so the cap does not reach
+the subtrees below the gates, and a 26-pin trim net came out at 81 ps. It was
+not taken further. The subtrees below the gates need their own repair, for
+example a buffer that splits each leaf whose sinks lie far from its driver. This is the
 release's open item (tb/pending). Its fix belongs in the tree stage: a clock
 slew limit of 60 ps at TT for the tree builder and the skew trim, a buffer
 that splits each long leaf net, and skew-trim buffers sized by their load.
