@@ -22,13 +22,15 @@ route_w6u     6        GDS, sign-off     +42.4     0           -17.1 / -45.9  0 
 route_w6v     6        GDS, sign-off     +38.6     0           -0.4 / -0.4    0         0    360.5 x 65.6, 54.8%  43,345
 release_1_0   6        GDS, sign-off     +38.6     0           +5.9 / +5.9    0         0    360.5 x 65.6, 54.9%  43,410
 release_1_1   6        GDS, sign-off     +40.9     0           +4.7 / +4.7    0         0    350.7 x 64.0, 56.6%  40,115
+cts_slew_d25  6        clock tree        --        --          --             --        --   350.7 x 64.0         --
 ============  =======  ================  ========  ==========  =============  ========  ===  ===================  ======
 
 Records: place_w4.rst, place_w6.rst, place_w6r.rst, place_w6s.rst,
 place_w6t.rst, region_trials.rst, place_w6u.rst, cts_trunk.rst,
 route_w6u.rst, route_w6v.rst, release_1_0.rst and release_1_1.rst, with the
 layout pictures beside them. release_1_1 is the gated design (release 1.1),
-whose sign-off run failed on clock slew at TT. The placed timing of
+whose sign-off run failed on clock slew at TT. cts_slew_d25 is a trial
+against that miss at the tree stage, recorded in release_1_1.rst. The placed timing of
 place_w6t rests on an illegal placement (walker cells over the banks). The
 region and cts_trunk rows are trials that failed, and their records give the
 tool's lines. Hold is given as ``func`` / ``shift``, the worst at any corner. For
