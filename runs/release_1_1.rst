@@ -92,8 +92,15 @@ database, judged on the same estimate) capped the tree builder's clusters at
 gate from 102 to 63 ps), but the three leaves below walker 5's step gate
 stayed at 83 to 85 ps, unchanged to the picosecond, so the cap does not reach
 the subtrees below the gates, and a 26-pin trim net came out at 81 ps. It was
-not taken further. The subtrees below the gates need their own repair, for
-example a buffer that splits each leaf whose sinks lie far from its driver. This is the
+not taken further.
+
+The positions show why. In that tree the four leaf buffers below walker 5's
+step gate stand at x = 212 um, in the channel between history banks 4 and 5,
+while their 14 to 19 flops each lie at x = 250 to 259 um, in the channel
+between banks 6 and 7, so every leaf net runs about 40 um across a bank. The
+leaves of the other walkers' step gates stand within 5 um of their flops. The
+repair is to keep the leaf buffers in their flops' channel, or to give that
+channel room for them before the tree is built. This is the
 release's open item (tb/pending). Its fix belongs in the tree stage: a clock
 slew limit of 60 ps at TT for the tree builder and the skew trim, a buffer
 that splits each long leaf net, and skew-trim buffers sized by their load.
