@@ -99,6 +99,10 @@ export GREENSTONE_REGISTER_GATES = 107
 # tree they took skew at the tree stage from 73.7 to 66.8 ps (estimated at
 # SS), so they stay, and those behind a gate toggle only while it is open.
 export GREENSTONE_CTS_EXTRA =
+# Leaf buffers more than this from their registers move to them, and a leaf
+# whose registers lie in two channels gets a second buffer (leaf_pull.tcl).
+# In release_1_1 such leaves missed the 60 ps clock slew limit at TT.
+export GREENSTONE_LEAF_PULL_UM = 20
 # Early leaf nets of the built tree each get one buffer (post_cts.tcl)
 export GREENSTONE_SKEW_TRIM_CELL = BUFx4_ASAP7_75t_L
 export GREENSTONE_SKEW_TRIM_WINDOW = 50

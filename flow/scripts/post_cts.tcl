@@ -7,6 +7,8 @@ set ::clock_tree_built 1
 source $::env(GREENSTONE_SDC)
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] leaf_pull.tcl]
+estimate_parasitics -placement
 source [file join [file dirname [info script]] skew_trim.tcl]
 source $::env(GREENSTONE_SDC)
 estimate_parasitics -placement
