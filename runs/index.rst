@@ -6,31 +6,33 @@ estimated parasitics up to the resizer stage and extracted ones for the routed
 run (sign-off's figures). Hold, overflow and DRC figures come only with the
 clock tree and routing.
 
-============  =======  ================  ========  ==========  =============  ========  ===  ===================  ======
-run           walkers  stage reached     WNS (ps)  TNS (ps)    hold (ps)      overflow  DRC  core (um), util      cells
-============  =======  ================  ========  ==========  =============  ========  ===  ===================  ======
-place_w4      4        global placement  -80.3     -593.7      --             --        --   350.7 x 64.0, 52.8%  31,871
-place_w6      6        global placement  -278.6    -23,291     --             --        --   363.7 x 66.2, 52.8%  38,100
-place_w6r     6        global placement  -655.8    -1,403,109  --             --        --   367.9 x 67.0, 52.7%  40,005
-place_w6s     6        global placement  -762.1    -551,069    --             --        --   367.9 x 67.0, 52.8%  40,215
-place_w6s     6        resizer (3_4)     -314.6    -70,112     --             --        --   367.9 x 67.0, 54.4%  41,586
-place_w6t     6        resizer (3_4)     +11.3     0           --             --        --   360.5 x 65.6, 54.7%  38,726
-region        6        global placement  --        --          --             --        --   --                   --
-place_w6u     6        resizer (3_4)     +81.4     0           --             --        --   360.5 x 65.6, 53.9%  38,125
-cts_trunk     6        clock tree        --        --          --             --        --   360.5 x 65.6         --
-route_w6u     6        GDS, sign-off     +42.4     0           -17.1 / -45.9  0         0    360.5 x 65.6, 56.4%  48,467
-route_w6v     6        GDS, sign-off     +38.6     0           -0.4 / -0.4    0         0    360.5 x 65.6, 54.8%  43,345
-release_1_0   6        GDS, sign-off     +38.6     0           +5.9 / +5.9    0         0    360.5 x 65.6, 54.9%  43,410
-release_1_1   6        GDS, sign-off     +40.9     0           +4.7 / +4.7    0         0    350.7 x 64.0, 56.6%  40,115
-cts_slew_d25  6        clock tree        --        --          --             --        --   350.7 x 64.0         --
-============  =======  ================  ========  ==========  =============  ========  ===  ===================  ======
+=============  =======  ================  ========  ==========  =============  ========  ===  ===================  ======
+run            walkers  stage reached     WNS (ps)  TNS (ps)    hold (ps)      overflow  DRC  core (um), util      cells
+=============  =======  ================  ========  ==========  =============  ========  ===  ===================  ======
+place_w4       4        global placement  -80.3     -593.7      --             --        --   350.7 x 64.0, 52.8%  31,871
+place_w6       6        global placement  -278.6    -23,291     --             --        --   363.7 x 66.2, 52.8%  38,100
+place_w6r      6        global placement  -655.8    -1,403,109  --             --        --   367.9 x 67.0, 52.7%  40,005
+place_w6s      6        global placement  -762.1    -551,069    --             --        --   367.9 x 67.0, 52.8%  40,215
+place_w6s      6        resizer (3_4)     -314.6    -70,112     --             --        --   367.9 x 67.0, 54.4%  41,586
+place_w6t      6        resizer (3_4)     +11.3     0           --             --        --   360.5 x 65.6, 54.7%  38,726
+region         6        global placement  --        --          --             --        --   --                   --
+place_w6u      6        resizer (3_4)     +81.4     0           --             --        --   360.5 x 65.6, 53.9%  38,125
+cts_trunk      6        clock tree        --        --          --             --        --   360.5 x 65.6         --
+route_w6u      6        GDS, sign-off     +42.4     0           -17.1 / -45.9  0         0    360.5 x 65.6, 56.4%  48,467
+route_w6v      6        GDS, sign-off     +38.6     0           -0.4 / -0.4    0         0    360.5 x 65.6, 54.8%  43,345
+release_1_0    6        GDS, sign-off     +38.6     0           +5.9 / +5.9    0         0    360.5 x 65.6, 54.9%  43,410
+release_1_1    6        GDS, sign-off     +40.9     0           +4.7 / +4.7    0         0    350.7 x 64.0, 56.6%  40,115
+cts_slew_d25   6        clock tree        --        --          --             --        --   350.7 x 64.0         --
+cts_leaf_pull  6        clock tree        +1.3      --          --             --        --   350.7 x 64.0         --
+=============  =======  ================  ========  ==========  =============  ========  ===  ===================  ======
 
 Records: place_w4.rst, place_w6.rst, place_w6r.rst, place_w6s.rst,
 place_w6t.rst, region_trials.rst, place_w6u.rst, cts_trunk.rst,
 route_w6u.rst, route_w6v.rst, release_1_0.rst and release_1_1.rst, with the
 layout pictures beside them. release_1_1 is the gated design (release 1.1),
-whose sign-off run failed on clock slew at TT. cts_slew_d25 is a trial
-against that miss at the tree stage, recorded in release_1_1.rst. The placed timing of
+whose sign-off run failed on clock slew at TT. cts_slew_d25 and
+cts_leaf_pull  are trials against that miss at the tree stage, recorded in
+release_1_1.rst. The placed timing of
 place_w6t rests on an illegal placement (walker cells over the banks). The
 region and cts_trunk rows are trials that failed, and their records give the
 tool's lines. Hold is given as ``func`` / ``shift``, the worst at any corner. For

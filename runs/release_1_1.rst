@@ -79,20 +79,19 @@ cause the miss. The flow sets no clock slew target of its own, so the tree
 builder, the skew trim and the repairs hold clock nets only to the cells'
 320 ps limit, and nothing in the flow measured these leaf nets against 60 ps
 at TT. Release 1.0's tree met it with 40.9 ps, without gates or trim.
-The tree stage's own database (``4_cts.odb``) with the platform's wire
-estimate at TT already shows 10 clock pins over 60 ps on ten leaf nets,
-among them the three leaves of walker 5's step gate (83 to 85 ps) and the
-gate-feeding leaves of the top tree (up to 102 ps at the index lookup gate),
-so a check and a repair at the tree stage can catch them.
+The tree stage's own database (``4_cts.odb``), with the flow's own wire
+estimate (M5 for clock nets) at TT, already shows 6 clock pins over 60 ps:
+the leaves below walker 5's step gate (83 to 85 ps), the top tree's leaf to
+the index lookup gate (63 ps) and two others just over the limit. So a check
+and a repair at the tree stage can catch them.
 
 One trial at the tree stage (run cts_slew_d25, from release_1_1's placed
 database, judged on the same estimate) capped the tree builder's clusters at
 25 um (``-sink_clustering_max_diameter 25``) and made the skew trim use
-``BUFx6f``. The top tree's leaves to the gates improved (the index lookup
-gate from 102 to 63 ps), but the three leaves below walker 5's step gate
-stayed at 83 to 85 ps, unchanged to the picosecond, so the cap does not reach
-the subtrees below the gates, and a 26-pin trim net came out at 81 ps. It was
-not taken further.
+``BUFx6f``. The leaves below walker 5's step gate stayed at 83 to 85 ps,
+unchanged to the picosecond, so the cap does not reach the subtrees below
+the gates, and a 26-pin trim net came out at 81 ps (7 pins over in all). It
+was not taken further.
 
 The positions show why. In that tree the four leaf buffers below walker 5's
 step gate stand at x = 212 um, in the channel between history banks 4 and 5,
@@ -100,10 +99,30 @@ while their 14 to 19 flops each lie at x = 250 to 259 um, in the channel
 between banks 6 and 7, so every leaf net runs about 40 um across a bank. The
 leaves of the other walkers' step gates stand within 5 um of their flops. The
 repair is to keep the leaf buffers in their flops' channel, or to give that
-channel room for them before the tree is built. This is the
-release's open item (tb/pending). Its fix belongs in the tree stage: a clock
-slew limit of 60 ps at TT for the tree builder and the skew trim, a buffer
-that splits each long leaf net, and skew-trim buffers sized by their load.
+channel room for them before the tree is built.
+
+A second trial (run cts_leaf_pull, same placed database, same estimate) adds
+leaf_pull.tcl to the tree stage, ahead of the skew trim. A leaf whose
+registers fall into two groups more than 20 um apart in x gets a second
+buffer of the same size on the same input net for the far group, and a leaf
+buffer more than 20 um from its registers moves to their middle. It split 28
+leaf nets and moved 18 buffers. At the tree stage, against release_1_1's
+tree:
+
+=====================================  ==================  ==================
+figure (tree stage, estimated)         release_1_1         cts_leaf_pull
+=====================================  ==================  ==================
+clock pins over 60 ps at TT            6, worst 85.4 ps    1, 63.1 ps
+skew-trim buffers, spread after trim   73, 49.9 ps         97, 49.9 ps
+setup after the stage's repair, SS     +13.8 ps            +1.3 ps
+hold buffers at the tree stage         2,891               2,958
+=====================================  ==================  ==================
+
+The one pin left is the index lookup gate's clock, on the top tree's leaf
+that feeds four gates over 138 um. The change is in the flow from commit
+e52be59 on, and has not been routed or signed off: the next build from one
+commit shows what it gives after extraction. Until then the clock slew miss
+stays the release's open item (tb/pending).
 
 Every other check passed, among them setup and hold in both modes at SS, TT
 and FF, the clock-gating checks at SS, skew at the port registers, slew,

@@ -92,9 +92,11 @@ Release 1.1 was built by `make signoff` in a clean checkout of 17dd6d8 with
 ed9b0bd in the same checkout, which kept synthesis to routing by their stage
 stamps (their inputs are equal in the two commits) and went on from the ECO
 stage. The two runs took 2 hours 34 minutes to the failed ECO stage and
-1 hour 10 minutes from the ECO stage to the last own check. A build of the
-current commit from an empty `build/` repeats the whole flow with the new
-ECO stage. runs/release_1_1.rst is the run's record.
+1 hour 10 minutes from the ECO stage to the last own check. The current
+commit also moves and splits far leaf buffers at the tree stage against the
+clock slew miss (run cts_leaf_pull, judged at the tree stage only), so a
+build of it from an empty `build/` differs from release_1_1 from the tree
+stage on. runs/release_1_1.rst is the run's record.
 
 Each release hands over, under `build/views/` after `make signoff`: the filled
 GDS with the SRAMs merged, a LEF abstract, Liberty timing models for `func`
