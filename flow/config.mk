@@ -103,6 +103,10 @@ export GREENSTONE_CTS_EXTRA =
 # whose registers lie in two channels gets a second buffer (leaf_pull.tcl).
 # In release_1_1 such leaves missed the 60 ps clock slew limit at TT.
 export GREENSTONE_LEAF_PULL_UM = 20
+# A clock gate more than this from the buffer that feeds it gets a copy of
+# that buffer beside it (leaf_pull.tcl). In release_1_1 the index lookup gate
+# stood 88 um from its BUFx8.
+export GREENSTONE_GATE_PULL_UM = 60
 # Early leaf nets of the built tree each get one buffer (post_cts.tcl)
 export GREENSTONE_SKEW_TRIM_CELL = BUFx4_ASAP7_75t_L
 export GREENSTONE_SKEW_TRIM_WINDOW = 50

@@ -90,5 +90,46 @@ foreach entry $leaves {
   }
 }
 puts "leaf pull: $split leaf nets split, $moved leaf buffers moved to their registers"
+
+# Clock gates far from their buffer
+# A buffer of the upper tree can feed a clock gate across half the block (in
+# release_1_1 a BUFx8 reached the index lookup gate over 88 um, 63 ps of slew
+# at TT on estimated wires). A gate whose clock pin lies more than
+# GREENSTONE_GATE_PULL_UM from its driver gets a copy of the driver on the
+# same input net, placed beside the gate, so the long wire moves to the
+# stronger net above.
+set gate_limit [expr {$::env(GREENSTONE_GATE_PULL_UM) * $dbu}]
+set pulled 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set out [$inst findITerm Y]
+  set net [$out getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set box [$inst getBBox]
+  set far {}
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    incr count
+    set sink [$iterm getInst]
+    if {![string match ICG* [[$sink getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    set sink_box [$sink getBBox]
+    if {abs([$sink_box xMin] - [$box xMin]) + abs([$sink_box yMin] - [$box yMin]) > $gate_limit} { lappend far $iterm }
+  }
+  if {[llength $far] == 0 || [llength $far] == $count} continue
+  foreach iterm $far {
+    set sink [$iterm getInst]
+    set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_gate$pulled"]
+    set gate_net [odb::dbNet_create $block "[$net getName]_gate$pulled"]
+    $gate_net setSigType CLOCK
+    [$clone findITerm A] connect [[$inst findITerm A] getNet]
+    [$clone findITerm Y] connect $gate_net
+    $iterm disconnect
+    $iterm connect $gate_net
+    greenstone_leaf_place $clone [greenstone_leaf_centre [list $iterm]]
+    incr pulled
+  }
+}
+puts "gate pull: $pulled clock gates given a buffer of their own"
 global_connect
 detailed_placement

@@ -15,6 +15,28 @@ proc skew_trim_arrival { pin } {
   return $arrival
 }
 
+# The buffer goes to the middle of its registers rather than beside the
+# leaf's driver: a BUFx4 beside its driver, with 18 registers spread over
+# 28 um, reached 61 ps of clock slew at TT in release_1_1.
+proc skew_trim_centre { inst } {
+  set xs 0.0
+  set ys 0.0
+  set count 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set xs [expr { $xs + ([$box xMin] + [$box xMax]) / 2.0 }]
+    set ys [expr { $ys + ([$box yMin] + [$box yMax]) / 2.0 }]
+    incr count
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr { int($xs / $count - [$master getWidth] / 2.0) }] \
+    [expr { int($ys / $count - [$master getHeight] / 2.0) }]
+  $inst setPlacementStatus PLACED
+}
+
 proc skew_trim_round { clock_name window buffer_delay cell round } {
   set latest -1e9
   set earliest 1e9
@@ -58,8 +80,20 @@ proc skew_trim_round { clock_name window buffer_delay cell round } {
   set count 0
   foreach net $nets {
     incr count
+    set sink ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        set sink $iterm
+        break
+      }
+    }
     insert_buffer -net [get_nets [$net getName]] -buffer_cell $cell \
       -buffer_name skew_trim_${round}_$count -net_name skew_trim_net_${round}_$count
+    foreach iterm [[$sink getNet] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        skew_trim_centre [$iterm getInst]
+      }
+    }
   }
   return [list $count $earliest $latest]
 }
