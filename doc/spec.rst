@@ -556,12 +556,13 @@ walker and index groups arrived 50 to 60 ps ahead of the latest sinks. The flow
 then trims skew: each leaf net whose registers all arrive more than 50 ps
 ahead of the latest sink, and whose latest register would still be early
 after the delay, gets one ``BUFx4_ASAP7_75t_L`` between its driver and its
-registers (about 20 ps), and the arrivals are taken again before the next
-round. Ahead of the trim, a leaf whose registers lie in two channels
-between banks gets a second buffer on the same input net, and a leaf buffer
-more than 20 um from its registers moves to them, so that no leaf net runs
-across a bank (clock slew at TT is limited to 60 ps). ``hclk`` has a small
-tree at the west end.
+registers (about 20 ps), placed in the middle of those registers, and the
+arrivals are taken again before the next round. Ahead of the trim, a leaf
+whose registers lie in two channels between banks gets a second buffer on the
+same input net, a leaf buffer more than 20 um from its registers moves to
+them, and a clock gate more than 60 um from the buffer that feeds it gets a
+copy of that buffer beside it, so that no clock net runs across a bank (clock
+slew at TT is limited to 60 ps). ``hclk`` has a small tree at the west end.
 Registers on port paths must lie within 56 ps (5% of the period) of the mean clock arrival.
 
 The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9 for
