@@ -1,4 +1,4 @@
-# Scan chains by location: 15 on clk_l2, one on hclk
+# Scan chains by location and clock branch: 15 on clk_l2, one on hclk
 
 source [file join [file dirname [info script]] scan_common.tcl]
 
@@ -39,6 +39,47 @@ proc serpentine { flops band } {
   return [lmap flop $ordered { lindex $flop 0 }]
 }
 
+# Clock branch of a flop: the instance that drives its clock pin before the
+# tree is built (a clock gate, or the port's own net for a free flop)
+proc clock_branch { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
+# Within a slab, the flops of one clock branch follow each other: branches in
+# serpentine order of their centres, each branch's flops in serpentine order.
+# A chain ordered by location alone hops between gated branches whose clocks
+# arrive tens of ps apart, and each hop needs hold buffers in shift: in
+# release_1_1, 3,122 of its 3,405 hold buffers ended on a scan input. Ordered
+# by branch, the tree stage inserted 601 hold buffers where location order
+# gave 2,859, for 1% more wire length at placement.
+proc branch_serpentine { flops band } {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [clock_branch [lindex $flop 0]] $flop
+  }
+  set centres {}
+  dict for {branch members} $groups {
+    set xs 0
+    set ys 0
+    foreach flop $members {
+      incr xs [lindex $flop 1]
+      incr ys [lindex $flop 2]
+    }
+    lappend centres [list $branch [expr { $xs / [llength $members] }] [expr { $ys / [llength $members] }]]
+  }
+  set ordered {}
+  foreach branch [serpentine $centres [expr { $band * 4 }]] {
+    lappend ordered {*}[serpentine [dict get $groups $branch] $band]
+  }
+  return $ordered
+}
+
 # clk_l2 flops cut into equal vertical slabs, west to east, hclk in the last chain
 set l2_flops [lsort -integer -index 1 $domain(clk_l2)]
 set l2_chains [expr { $chain_count - 1 }]
@@ -47,7 +88,7 @@ set chains {}
 for { set chain 0 } { $chain < $l2_chains } { incr chain } {
   set first [expr { $chain * $total / $l2_chains }]
   set last [expr { ($chain + 1) * $total / $l2_chains - 1 }]
-  lappend chains [serpentine [lrange $l2_flops $first $last] $band]
+  lappend chains [branch_serpentine [lrange $l2_flops $first $last] $band]
 }
 lappend chains [serpentine $domain(hclk) $band]
 
