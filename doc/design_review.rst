@@ -263,8 +263,9 @@ Release 1.1 adds register clock gating (specification, section Register clock
 gating). Its section, the requirements and the RTL were reviewed by a reviewer
 with no part in them, who hunted for missed loads and clears, enables held
 wrong in shift or reset, timing on the gated branches and the tree's balance.
-The rows give each finding with the test or run that covers it, on commit
-17dd6d8 and run release_1_1.
+The rows give each finding with the test or run that covers it: the first
+build of release 1.1 (commit 17dd6d8, run release_1_1) and the release build
+(commit 123dc84, run release_1_1d).
 
 .. list-table::
    :header-rows: 1
@@ -291,9 +292,9 @@ The rows give each finding with the test or run that covers it, on commit
        ``make views-compare`` found no shift-mode figure for ``scan_in[0]``
        and ``scan_out[0]`` on either side, so the view scripts now free
        ``scan_en`` in shift too.
-     - release_1_1: ``constrained`` and hold in ``shift`` at SS, TT and FF
-     - closed: no unconstrained endpoint in ``shift``; hold +9.3, +7.8
-       and +4.7 ps at SS, TT and FF
+     - release_1_1d: ``constrained`` and hold in ``shift`` at SS, TT and FF
+     - closed: no unconstrained endpoint in ``shift``; hold +12.0, +10.3
+       and +5.2 ps at SS, TT and FF
    * - CG-2
      - A gate enable that lost its reset term goes unseen by the benches:
        with ``reset_local`` taken out of the filter pointer's enable, all 12
@@ -326,33 +327,38 @@ The rows give each finding with the test or run that covers it, on commit
        on the same port would.
      - medium
      - None needed if the clock-gating setup checks meet at SS.
-     - release_1_1: setup at SS in ``func`` (clock-gating checks included)
-     - closed: setup +40.9 ps at SS in ``func``, clock-gating
-       checks included
+     - release_1_1d: setup at SS in ``func`` (clock-gating checks included)
+     - closed: setup +30.0 ps at SS in ``func``; the worst clock-gating
+       check +39.1 ps
    * - CG-4
      - The walker's take reaches the link and step gates of all six walkers
        through the index table's offer and the walkers' free flags.
      - medium
      - As CG-3.
-     - release_1_1: setup at SS in ``func``
-     - closed: the worst setup path at SS is this one
-       (``check_pending`` to walker 5's step gate), +40.9 ps
+     - release_1_1d: setup at SS in ``func``
+     - closed: these are the worst clock-gating checks at SS, +39.1 ps
+       (an index hit to walker 1's link gate), +42.5 ps (``check_pending``
+       to walker 4's link gate) and +44.0 ps (to walker 5's step gate); in
+       release_1_1 the step gate's was the worst path, +40.9 ps
    * - CG-5
      - The tree builder's balance of gated against free branches was
        unproven.
      - medium
      - Gate size and dummy loads chosen at the tree stage (specification,
        section Register clock gating), then the skew trim after the tree.
-     - release_1_1: own check ``make skew`` at SS and FF, clock report
-     - skew closed (69.7 ps at SS, 53.8 ps at FF); clock slew at TT
-       open, 43 pins over 60 ps
+     - release_1_1d: own check ``make skew`` at SS and FF, clock report,
+       clock slew at TT in sign-off
+     - closed: skew 67.8 ps at SS and 57.1 ps at FF; clock slew 51.0 ps at
+       TT, after the tree stage's leaf pull, gate pull and the trim buffers
+       among their registers (in release_1_1, 108.4 ps with 43 pins over
+       60 ps)
    * - CG-6
      - The issue-queue slot under the write pointer is open in every cycle
        the queue is not full, so with ``pf_ready`` high one slot takes most
        edges, against the estimate of one write in 24 cycles.
      - low
      - Power only. The specification states it.
-     - release_1_1: power by instance group
+     - release_1_1d: power by instance group
      - stated
    * - CG-7
      - ``hresetn`` asserted near an ``hclk`` edge can upset a bridge gate's
@@ -368,9 +374,9 @@ The rows give each finding with the test or run that covers it, on commit
        runs from a flop on one gated branch to a flop on another, whose
        clocks differ by up to the skew.
      - low
-     - Hold repair buffers those hops: 3,122 of the 3,405 hold buffers of
-       release_1_1 end on a scan input, against 404 hold buffers in all of
-       release 1.0. Re-stitching the chains by clock
-       branch after the tree was not tried.
-     - release_1_1: hold in ``shift``, own check ``make scan-shift``
-     - open: 3,122 of the 3,405 hold buffers end on a scan input
+     - In release_1_1, 3,122 of the 3,405 hold buffers ended on a scan
+       input, against 404 hold buffers in all of release 1.0. The chains are
+       now stitched by clock branch within each slab (specification,
+       section Test), so a chain crosses between branches once per branch.
+     - release_1_1d: hold in ``shift``, own check ``make scan-shift``
+     - closed: 571 hold buffers, 217 of them on scan hops

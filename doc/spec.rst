@@ -370,8 +370,16 @@ Test
 
 Every flop except the two reset synchronizers and the four crossing
 synchronizer stages is replaced by a scan flop (``SDFHx*``) after the
-floorplan. Sixteen chains are stitched by location after global placement:
-chains 0 to 14 hold clk_l2 flops, chain 15 the hclk flops. No chain crosses a
+floorplan. Sixteen chains are stitched after global placement: chains 0 to
+14 hold clk_l2 flops, each a slab of the block from west to east, and chain 15
+the hclk flops. Within a slab the flops of one clock branch (one gate, or the
+free clock) follow each other, the branches in serpentine order of their
+centres and each branch's flops in serpentine order over the rows, so a
+chain crosses from one branch to another once per branch: each crossing is a
+shift-mode hold path between clocks that arrive up to the skew apart. Stitched
+by location alone, the first build of release 1.1 (run release_1_1) had
+3,405 hold buffers, 3,122 of them on scan hops; by branch, the release build
+(run release_1_1d) has 571, 217 on scan hops. No chain crosses a
 domain or ends on a synchronizer's first stage. Because the scan flop has only
 QN, each flop inverts along the chain. Clock gates are ``ICGx1_ASAP7_75t_R``
 in the RTL, behind a wrapper with SE on ``scan_en``, so every gate is open in
