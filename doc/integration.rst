@@ -4,9 +4,10 @@ greenstone-pf integration notes
 greenstone-pf is the L2 delta-correlation prefetcher of one core, a flat ASAP7
 block with twelve SRAM macros that the chip places 128 times. These notes give
 what chip integration needs to place, clock, power and time it. Measured
-figures come from the release 1.1 build (run release_1_1) unless a figure
-names another run. That build did not pass sign-off: 43 clock pins miss the
-60 ps clock slew limit at TT (worst 108.4 ps), which stays open.
+figures come from the release 1.1 build (run release_1_1d, commit 123dc84)
+unless a figure names another run. Figures named release_1_1c come from the
+build before it, whose database the same flow inputs produced
+(runs/release_1_1.rst gives how the two compare).
 
 Hand-off views
 --------------
@@ -36,7 +37,7 @@ never carries SS delays, and from a copy of the mode's SDC without the
 driving cell and the output loads, which would otherwise be counted into
 every arc. The models carry no derate. A model has one clock-to-output arc
 for each output, the late one, so it is optimistic for hold at the top by up
-to 194 ps on ``pf_valid`` and 56 ps on ``trn_ready`` (release_1_1, ``make
+to 131 ps on ``pf_valid`` and 47 ps on ``trn_ready`` (release_1_1c, ``make
 views-compare``). The integrator should budget the top's
 hold against the block's flat netlist and SPEF rather than the model. The
 SRAM macros have only a typical timing view, which we derate by 10% at SS and
@@ -46,7 +47,7 @@ Outline and routing layers
 --------------------------
 
 The core is 350.7 x 64.0 um and the die 355.0 x 68.3 um (5.48:1, long side
-east-west, 54% utilization at the floorplan, 56.6% routed). The twelve
+east-west, 54% utilization at the floorplan, 55.6% routed). The twelve
 macros sit in one row along the south edge. Signals and clocks are routed on
 M2 to M7. M8 and M9 carry power straps alone.
 
@@ -158,9 +159,10 @@ SS and FF. The registers on port paths lie within 56 ps (5% of the period) of th
 arrival, and the port budgets count from that mean. For the chip this means
 the block behaves as if its port registers were clocked at one insertion delay,
 which the Liberty model carries. The clk_l2 insertion delay at the port
-registers is 371 ps at SS and 234 ps at FF on their mean, and over every
-sink it spans 351 to 420 ps at SS and 218 to 271 ps at FF, with the SRAM
-clock pins inside that span. The hclk insertion delay is 111 ps at SS.
+registers is 365 ps at SS and 230 ps at FF on their mean, and over every
+sink it spans 359 to 431 ps at SS and 217 to 277 ps at FF (release_1_1c,
+``make clock-report`` with the sign-off SPEF), with the SRAM clock pins inside
+that span. The hclk insertion delay is 110 ps at SS.
 
 Behind the port, 107 register clock gates in the RTL and 12 SRAM clock gates
 close the clock of every register bank and SRAM that does not load in a
@@ -240,7 +242,7 @@ the supply budget. In the chip the drops of the levels add, so the chip's own
 grid and the package drop come on top of it and must fit in what remains.
 The virus run gives 31.0 mW at SS (7.7 mW in the standard cells), and the
 worst offset (75 um in x, 25 um in y) drops 1.53% on VDD, 1.91% at 1.25
-times the power. With training idle the block draws 14.5 mW. doc/power.rst gives
+times the power. With training idle the block draws 14.6 mW (release_1_1c). doc/power.rst gives
 every offset and rail. The SRAM power is an estimate, because the macros have
 a typical view only.
 
@@ -252,9 +254,9 @@ the eight ``fakeram_256x64`` and 0.6 mW for each of the four
 ----------
 
 Every figure of the block is paid 128 times on the chip. The dies take
-3.10 mm2 (128 x 24,250 um2), 40,115 instances a copy (36,675 cells, 3,428
+3.10 mm2 (128 x 24,250 um2), 37,251 instances a copy (33,811 cells, 3,428
 taps and 12 macros, fill aside), the virus power comes to 3.97 W at SS, the
-fixed SRAM power above to 1.33 W of it, and the idle power to 1.86 W. The dense M8 and M9 straps cost
+fixed SRAM power above to 1.33 W of it, and the idle power to 1.87 W. The dense M8 and M9 straps cost
 no signal track. M5 to M7 keep their straps at 5.4 and 10.8 um, since each
 strap there is paid in signal tracks in all 128 copies and the drop no longer
 needs them.
@@ -263,18 +265,14 @@ Known limitations
 -----------------
 
 * The timing models are optimistic for hold at outputs (one late
-  clock-to-output arc), by up to 194 ps on ``pf_valid`` and 56 ps on
-  ``trn_ready`` (release_1_1). Hold at the top should be checked flat.
+  clock-to-output arc), by up to 131 ps on ``pf_valid`` and 47 ps on
+  ``trn_ready`` (release_1_1c). Hold at the top should be checked flat.
 * The SRAM timing and power views are typical only. Paths through a macro
   carry a 10% derate at SS and FF, and the macros' 23.3 mW is an estimate.
 * The SRAMs are not on the scan chains and the block has no memory test.
 * The clock trunk of the plan (DR-7 in the design review) was not built. The
-  tree builder's tree meets the 80 ps skew limit over every sink (69.7 ps at
-  SS, 53.8 ps at FF).
-* Clock slew at TT misses its 60 ps limit on 43 clock pins (108.4 ps worst)
-  in release_1_1.
-* 3,122 hold buffers sit on scan hops between gated branches, because the
-  chains are stitched by location before the tree.
+  tree builder's tree meets the 80 ps skew limit over every sink (67.8 ps at
+  SS, 57.1 ps at FF).
 * The index epoch repeats after 4,096 laps of the ring (about 18.6 ms at the
   full event rate), which can cost useless prefetches but no error of
   function.

@@ -3,11 +3,12 @@ greenstone-pf power and static IR drop
 
 This note gives the chip's power team the block's power under the power
 virus and the static drop of its grid when fed from the chip's bump array.
-Every figure comes from run release_1_1 (runs/release_1_1.rst), the routed
-block of release 1.1 after the ECO stage, with register clock gating, with the
-sign-off power run at SS (0.63 V) and our own IR check at each bump offset.
-That run did not pass sign-off (clock slew at TT), and its power and drop do
-not depend on that miss.
+Every figure comes from run release_1_1d (runs/release_1_1.rst), the routed
+block of release 1.1 after the ECO stage, with register clock gating and scan
+chains stitched by clock branch, with the sign-off power run at SS (0.63 V)
+and our own IR check at each bump offset, unless it names run release_1_1c,
+whose database the same flow inputs built (runs/release_1_1.rst gives how the
+two compare).
 
 The power virus
 ---------------
@@ -47,32 +48,35 @@ power-groups``), beside those of release 1.0's run (release_1_0).
 ==================================  ===========  ===========
 group                               1.0 (mW)     1.1 (mW)
 ==================================  ===========  ===========
-flops                               6.59         2.38
-clock buffers (``clkbuf*``)         4.50         0.73
-dummy loads (``clkload*``)          0.86         0.25
-tree delay buffers (``delaybuf*``)  0.03         0.32
+flops                               6.59         2.40
+clock buffers (``clkbuf*``)         4.50         0.77
+dummy loads (``clkload*``)          0.86         0.24
+tree delay buffers (``delaybuf*``)  0.03         0.33
 clock gates                         0.06         0.14
-combinational, repair and hold      3.34         3.88
+combinational, repair and hold      3.34         3.82
 standard cells                      15.37        7.70
 macros, Liberty                     12.97        12.94
 macros, fixed                       10.40        10.40
-total                               38.74        31.05
+total                               38.74        31.04
 ==================================  ===========  ===========
 
 The register gates close the clock of every register bank that does not
 load, so the flops and the clock buffers below the gates take few edges. The
 free part of the tree, which reaches the gates, the SRAM gates and the 542
-ungated flops, remains. The combinational group grew by the hold buffers of
-scan hops between gated branches (3,122 of 3,405 hold buffers), which toggle
-with their flops in functional mode. By kind, the total is 15.70 mW internal,
-3.03 mW switching and 1.91 mW leakage in the standard cells and the macros'
-Liberty power, with the fixed macro power on top. The IR analysis uses this
+ungated flops, remains, with the skew-trim buffers and the leaf copies that
+keep its clock slew at TT within 60 ps. The combinational group grew by
+0.48 mW over release 1.0, with 571 hold buffers (217 of them on scan hops)
+against release 1.0's 404; in the first build of release 1.1 (run
+release_1_1), stitched by location, 3,122 of its 3,405 hold buffers sat on
+scan hops, and the group drew 3.88 mW. By kind, the total is 15.70 mW
+internal, 3.03 mW switching and 1.91 mW leakage in the standard cells and the
+macros' Liberty power, with the fixed macro power on top. The IR analysis uses this
 total, each instance at its own power.
 
-With training idle (``make power-idle``: the bench's ``test=ahb`` run from
-1,000 to 3,100 ns, after the reset's sweep, with only register accesses) the
-block draws 14.53 mW, of which 2.58 mW in the standard cells, 1.55 mW of
-macro Liberty power and the fixed 10.4 mW. Most of the 128 copies sit near
+With training idle (``make power-idle`` on run release_1_1c: the bench's
+``test=ahb`` run from 1,000 to 3,100 ns, after the reset's sweep, with only
+register accesses) the block draws 14.58 mW, of which 2.64 mW in the
+standard cells, 1.55 mW of macro Liberty power and the fixed 10.4 mW. Most of the 128 copies sit near
 this figure when their cores do not miss.
 
 Bump model
@@ -100,14 +104,14 @@ percent of 0.63 V, at the virus power:
 ==========  ============  ============
 offset      VDD           VSS
 ==========  ============  ============
-x 0, y 0    5.88, 0.93%   6.08, 0.97%
+x 0, y 0    5.88, 0.93%   6.08, 0.96%
 x 25, y 0   5.72, 0.91%   6.11, 0.97%
-x 50, y 0   5.94, 0.94%   6.14, 0.98%
-x 75, y 0   5.73, 0.91%   6.24, 0.99%
-x 0, y 25   7.83, 1.24%   7.28, 1.16%
-x 25, y 25  6.54, 1.04%   9.35, 1.48%
-x 50, y 25  6.82, 1.08%   7.68, 1.22%
-x 75, y 25  9.63, 1.53%   6.85, 1.09%
+x 50, y 0   5.94, 0.94%   6.38, 1.01%
+x 75, y 0   5.73, 0.91%   6.50, 1.03%
+x 0, y 25   7.83, 1.24%   7.55, 1.20%
+x 25, y 25  6.55, 1.04%   9.35, 1.48%
+x 50, y 25  6.52, 1.03%   7.69, 1.22%
+x 75, y 25  9.63, 1.53%   6.86, 1.09%
 ==========  ============  ============
 
 The worst case is VDD at the offset of 75 um in x and 25 um in y, 1.53% at
@@ -116,22 +120,22 @@ in x and 25 um in y, 1.48%. The die is 10 um shorter than release 1.0's, so
 at the y offset of 25 um only three or four pads of a rail fall on it, and the
 drop is a little higher than release 1.0's 1.47% despite 20% less power. The
 sign-off release run on the same database, fed at the pads of the 75/25
-offset, reads 1.59% on VDD and 1.16% on VSS.
+offset, reads 1.59% on VDD and 1.16% on VSS. The figures are within 0.3
+points of release_1_1's at every offset.
 
 The worst VDD and VSS points are on the west index SRAM
 (``u_train/u_index/g_way[0]``, at 29.2, 23.3 um): at the worst offsets the
 nearest pads lie about 50 um east, and the index ways and the bridge and
 registers at the west end draw their current along M8 from there. At other
-offsets the worst points are the index ways, a clock buffer
-(``clkbuf_1_1_0_clk_l2`` at 212.7, 44.0 um) or a tree delay buffer
-(``u_train/delaybuf_32_clk_l2`` at 105.8, 37.3 um). No hot spot stands out
-beyond these, so no strap was added below M8.
+offsets of release_1_1 the worst points were the index ways, a clock buffer
+or a tree delay buffer. No hot spot stands out beyond these, so no strap was
+added below M8.
 
 Maps
 ----
 
-runs/release_1_1_ir_vdd.png is the VDD map at its worst offset (75 um in x,
-25 um in y) and runs/release_1_1_ir_vss.png the VSS map at its own (25 um in
+runs/release_1_1d_ir_vdd.png is the VDD map at its worst offset (75 um in x,
+25 um in y) and runs/release_1_1d_ir_vss.png the VSS map at its own (25 um in
 x, 25 um in y), each 2 pixels per um, blue for no drop and red for the worst drop of
 the map. Grey pixels carry no cell pin, and the dark blocks are the SRAMs,
 whose supply pins are joined from the M5 straps.
