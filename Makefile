@@ -12,6 +12,8 @@ all: place
 -include scripts/sim_checks.mk
 -include scripts/layout_checks.mk
 -include scripts/views.mk
+-include scripts/handoff_sdc.mk
+-include scripts/handoff_checks.mk
 -include scripts/reset_replay.mk
 
 # Function
@@ -73,3 +75,25 @@ power-idle:
 	grep -q '^to_ns = 3100$$' $(POWER_IDLE_CONFIG)
 	signoff run $(POWER_IDLE_CONFIG) --only power --out build/signoff/power_idle -j $(JOBS)
 	python3 scripts/power_groups.py build/signoff/power_idle/power/instances.tsv 10.4
+
+# Committed hand-off views
+# views-update copies the views of the last make views (and make views-ir)
+# into views/, for committing with the release. The whole run compares the
+# committed LEF, netlist, SDCs and models with the ones just built.
+.PHONY: views-update views-ir-rebuilt
+HANDOFF_VIEWS := greenstone_pf.lef greenstone_pf.v greenstone_pf_func.sdc greenstone_pf_shift.sdc \
+	$(foreach mode,func shift,$(foreach corner,ss ff,$(foreach side,early late,greenstone_pf_$(mode)_$(corner)_$(side).lib))) \
+	greenstone_pf_ir.txt
+views-update:
+	mkdir -p views
+	rm -f views/greenstone_pf*
+	cp $(addprefix build/views/,$(HANDOFF_VIEWS)) views/
+
+# The IR report needs the whole run's power, so it is compared after that run
+# by a configuration that adds it to the rebuilt views.
+VIEWS_IR_CONFIG := build/views_ir/greenstone_pf_ir.toml
+views-ir-rebuilt:
+	mkdir -p build/views_ir
+	{ cat $(CONFIG); printf '\n[[rebuilt]]\ncommitted = "views/greenstone_pf_ir.txt"\nbuilt = "build/views/greenstone_pf_ir.txt"\n'; } \
+	  > $(VIEWS_IR_CONFIG)
+	signoff run $(VIEWS_IR_CONFIG) --only rebuilt --out build/signoff/views_ir -j $(JOBS)

@@ -345,8 +345,11 @@ proc write_map_png { path net_name png } {
 }
 
 # Solve each offset
+# offsets.tsv keeps each solved case at full precision for the hand-off report.
 set cases {}
 set unfed {}
+set summary [open [file join $out offsets.tsv] w]
+puts $summary "offset_x\toffset_y\tnet\tpads\tvias\tworst_drop_v\tx_um\ty_um\tinstance"
 foreach offset_y $offsets_y {
   foreach offset_x $offsets_x {
     lassign [feed_points $offset_x $offset_y] pads points
@@ -373,6 +376,8 @@ foreach offset_y $offsets_y {
       }
       lassign [worst_drop $voltage_file $net_name] drop place
       set percent [expr { 100.0 * $drop / $supply }]
+      puts $summary [join [list $offset_x $offset_y $net_name [dict get $pads $net_name] $count \
+        [format %.6f $drop] [lindex $place 0] [lindex $place 1] [lindex $place 2]] "\t"]
       puts [format "offset x %2s y %2s %s: %d pads, %3d vias, worst %.2f mV (%.3f%%) at %s, %s um (%s)" \
         $offset_x $offset_y $net_name [dict get $pads $net_name] $count [expr { $drop * 1e3 }] $percent \
         [lindex $place 0] [lindex $place 1] [lindex $place 2]]
@@ -380,8 +385,18 @@ foreach offset_y $offsets_y {
     }
   }
 }
+close $summary
 if { [llength $cases] == 0 } {
   check_fail $name "no offset could be solved"
+}
+
+# Each rail's worst voltage file
+foreach net_name {VDD VSS} {
+  set rail_cases [lsearch -all -inline -glob $cases "* *_$net_name *"]
+  if { [llength $rail_cases] > 0 } {
+    set rail_file [lindex [lsort -real -decreasing -index 0 $rail_cases] 0 2]
+    file copy -force $rail_file [file join $out worst_$net_name.voltage.csv]
+  }
 }
 
 # Worst case and its map

@@ -27,7 +27,10 @@ check() {
     grep -E "PASS$|FAIL$|^(skew|worst|utilization|SLVT|chain|views)" "$log_dir/$name.log" | tail -n 25 | sed 's/^/   > /'
 }
 
+# Hand-off views first, so that the whole run compares the committed ones
+# with them
 if [ "${1:-}" != "--own" ]; then
+    check views make views
     check signoff make signoff-run
     grep -E "^SIGNOFF " "$log_dir/signoff.log"
 fi
@@ -39,9 +42,14 @@ check utilization make utilization
 check slvt make slvt
 check ir_offsets make ir-offsets
 
-# Hand-off views from the signed-off database, and their timing models read back
-check views make views
+# Hand-off views read back
 check views_compare make views-compare
+check handoff_sdc make handoff-sdc-check
+check abstract make abstract-check
+
+# IR report of the virus run, built from this run's power
+check views_ir make views-ir
+check views_ir_rebuilt make views-ir-rebuilt
 
 echo
 [ ${#failures[@]} -gt 0 ] && echo "failed: ${failures[*]}"

@@ -23,16 +23,10 @@ VIEWS_KIT = VIEWS_SS_LIBS="$(call views_print,WC_NLDM_LIB_FILES) $(VIEWS_SRAM_LI
 VIEWS_SETTINGS = VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEWS_ODB) VIEWS_GDS=$(VIEWS_GDS) \
 	VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_MODES="$(VIEWS_MODES)"
 
-# Comparison of the models with the flat layout at SS
-VIEWS_COMPARE_CORNER ?= ss
+# Comparison of the early and late models with the flat layout at SS and FF
 VIEWS_COMPARE_TOLERANCE_PS ?= 3
-VIEWS_COMPARE_func_PORTS ?= trn_valid trn_line_addr[0] trn_line_addr[45] trn_ready \
-	pf_valid pf_ready pf_line_addr[0] pf_line_addr[45] \
-	haddr[2] haddr[11] hwdata[0] hwdata[7] hrdata[0] hrdata[31] hreadyout \
-	scan_in[0] scan_out[0]
-VIEWS_COMPARE_shift_PORTS ?= scan_in[0] scan_out[0]
-VIEWS_COMPARE_SETTINGS = $(VIEWS_SETTINGS) VIEWS_COMPARE_TOLERANCE_PS=$(VIEWS_COMPARE_TOLERANCE_PS) \
-	$(foreach mode,$(VIEWS_MODES),VIEWS_COMPARE_$(mode)_PORTS="$(VIEWS_COMPARE_$(mode)_PORTS)")
+VIEWS_COMPARE_SETTINGS = $(VIEWS_SETTINGS) VIEWS_COMPARE_TOLERANCE_PS=$(VIEWS_COMPARE_TOLERANCE_PS)
+VIEWS_COMPARE_CASES = views_one_arc views_wrong_corner
 
 .PHONY: views views-compare views-compare-bad
 
@@ -40,13 +34,20 @@ views:
 	@$(VIEWS_SETTINGS) $(VIEWS_KIT) bash $(VIEWS_SCRIPTS)/views.sh
 
 views-compare:
-	@$(VIEWS_COMPARE_SETTINGS) $(VIEWS_KIT) VIEWS_COMPARE_CORNER=$(VIEWS_COMPARE_CORNER) \
-	  VIEWS_COMPARE_OUT=$(VIEWS_DIR)/compare bash $(VIEWS_SCRIPTS)/views_compare.sh
+	@$(VIEWS_COMPARE_SETTINGS) $(VIEWS_KIT) VIEWS_COMPARE_OUT=$(VIEWS_DIR)/compare bash $(VIEWS_SCRIPTS)/views_compare.sh
 
-# A model of the wrong corner: the comparison must fail on its figures.
+# Each case must fail the comparison on its hold figures, not on a crash or a
+# missing figure.
 views-compare-bad:
-	@! env $(VIEWS_COMPARE_SETTINGS) $(VIEWS_KIT) VIEWS_COMPARE_CORNER=$(VIEWS_COMPARE_CORNER) \
-	  VIEWS_COMPARE_OUT=$(VIEWS_DIR)/compare_bad $$(grep -v '^#' $(VIEWS_CASES)/views_wrong_corner.env) \
-	  bash $(VIEWS_SCRIPTS)/views_compare.sh
-	grep -q 'differs by' $(VIEWS_DIR)/compare_bad/comparison.txt
-	! grep -E 'missing|no figure|cannot read|failed' $(VIEWS_DIR)/compare_bad/comparison.txt
+	@for case in $(VIEWS_COMPARE_CASES); do \
+	  out=$(VIEWS_DIR)/compare_bad/$$case; \
+	  echo "== case $$case"; \
+	  if env $(VIEWS_COMPARE_SETTINGS) $(VIEWS_KIT) VIEWS_COMPARE_OUT=$$out \
+	       $$(grep -v '^#' $(VIEWS_CASES)/$$case.env) bash $(VIEWS_SCRIPTS)/views_compare.sh; then \
+	    echo "ERROR: the comparison passed case $$case"; exit 1; fi; \
+	  grep -q ' hold: the model differs by' $$out/comparison.txt \
+	    || { echo "ERROR: case $$case failed on no hold figure"; exit 1; }; \
+	  if grep -E 'missing|no figure|cannot read|failed|one side' $$out/comparison.txt; then \
+	    echo "ERROR: case $$case failed on more than its figures"; exit 1; fi; \
+	  echo "case $$case: the comparison fails on its figures"; \
+	done

@@ -49,35 +49,13 @@ session physical views_physical.tcl VIEWS_PHYSICAL VIEWS_DIR="$VIEWS_DIR" VIEWS_
     VIEWS_RCX_RULES="$VIEWS_RCX_RULES" VIEWS_SPEF="$spef"
 
 # Constraints
-# The hand-off SDC is the mode's own, behind a note of what it assumes. The
-# run-time copies drop set_driving_cell and, for the models, set_load:
-# write_timing_model counts the driving cell into every arc and the load into
-# every clock-to-output table, and the top brings its own of both.
+# Run-time copies of the mode SDCs
+# They drop set_driving_cell and, for the models, set_load: write_timing_model
+# counts the driving cell into every arc and the load into every
+# clock-to-output table, and the top brings its own of both.
 for mode in $modes; do
     source_sdc=$root/constraints/greenstone_pf_$mode.sdc
     [ -s "$source_sdc" ] || fail "no SDC at $source_sdc"
-    {
-        cat <<NOTE
-# greenstone_pf $mode mode, as signed off on the routed block
-#
-# This is constraints/greenstone_pf_$mode.sdc unchanged, for timing the block
-# flat (greenstone_pf.v with greenstone_pf_nominal.spef). It assumes:
-#  - times in ps and capacitances in fF, as in the ASAP7 Liberty files;
-#  - /opt/signoff/sdc.tcl, whose at_mean_arrival counts each port budget from
-#    the mean clock arrival at the registers: set clock_tree_built to 1 before
-#    reading it, with the parasitics already read, or the budgets count from
-#    the clock ports;
-#  - SIGNOFF_MODE set in the environment, as sign-off does, so that scan_en
-#    is held at 0 in func; without it scan_en is left free for the flow;
-#  - a BUFx4_ASAP7_75t_R driving every input, and 5 or 10 fF on the outputs;
-#  - clk_l2 and hclk asynchronous, their crossings bounded by set_max_delay;
-#  - 5% derates on cells and nets and 10% on the SRAMs, whose views are
-#    typical only. The Liberty models carry none of these derates.
-#
-NOTE
-        cat "$source_sdc"
-    } > "$VIEWS_DIR/greenstone_pf_$mode.sdc"
-
     drivers=$(grep -c '^[[:space:]]*set_driving_cell' "$source_sdc" || true)
     loads=$(grep -c '^[[:space:]]*set_load' "$source_sdc" || true)
     grep -v '^[[:space:]]*set_driving_cell' "$source_sdc" > "$work/greenstone_pf_${mode}_no_driver.sdc"
@@ -86,18 +64,40 @@ NOTE
     if grep -q -w -e set_driving_cell -e set_load "$work/greenstone_pf_${mode}_model.sdc"; then
         fail "greenstone_pf_${mode}_model.sdc still names a driving cell or a load"
     fi
-    echo "sdc: greenstone_pf_$mode.sdc; run-time copies without $drivers set_driving_cell and $loads set_load lines"
+    echo "sdc: run-time copies of greenstone_pf_$mode.sdc without $drivers set_driving_cell and $loads set_load lines"
 done
 
-# Timing models, one session for each mode and corner
+# Hand-off SDC of each mode
+# Plain SDC with the port budgets on a reference register clock pin, so that
+# it reads without the sign-off tool's helper.
+echo "== handoff_sdc"
+VIEWS_SPEF="$spef" VIEWS_MODES="$modes" VIEWS_THREADS="$threads" \
+    tclsh "$scripts/handoff_sdc.tcl" > "$work/handoff_sdc.log" 2>&1 || fail "handoff_sdc.tcl failed, see $work/handoff_sdc.log"
+[ "$(tail -n 1 "$work/handoff_sdc.log")" = "HANDOFF_SDC PASS" ] || fail "handoff_sdc.tcl ended without its verdict"
+grep -E '^(mode|reference|sdc):' "$work/handoff_sdc.log" || true
+
+# Timing models, one session for each mode and corner, SS and FF side by side
+# Each gives an early and a late library: the top reads the early one for its
+# min analysis and the late one for its max analysis.
 for mode in $modes; do
+    jobs=()
     for corner in SS FF; do
         lower=$(echo $corner | tr A-Z a-z)
         libs=VIEWS_${corner}_LIBS
         session "model_${mode}_$lower" views_timing_model.tcl VIEWS_MODEL VIEWS_MODE="$mode" VIEWS_CORNER="$corner" \
-            VIEWS_LIBS="${!libs}" VIEWS_ODB="$VIEWS_ODB" VIEWS_SPEF="$spef" \
-            VIEWS_SDC="$work/greenstone_pf_${mode}_model.sdc" VIEWS_LIB="$VIEWS_DIR/greenstone_pf_${mode}_$lower.lib"
+            VIEWS_LIBS="${!libs}" VIEWS_ODB="$VIEWS_ODB" VIEWS_SPEF="$spef" VIEWS_WORK="$work" VIEWS_THREADS="$threads" \
+            VIEWS_SDC="$work/greenstone_pf_${mode}_model.sdc" \
+            VIEWS_EARLY_LIB="$VIEWS_DIR/greenstone_pf_${mode}_${lower}_early.lib" \
+            VIEWS_LATE_LIB="$VIEWS_DIR/greenstone_pf_${mode}_${lower}_late.lib" \
+            > "$work/model_${mode}_$lower.out" 2>&1 &
+        jobs+=("$!")
     done
+    failed=0
+    for job in "${jobs[@]}"; do
+        wait "$job" || failed=1
+    done
+    cat "$work/model_${mode}_ss.out" "$work/model_${mode}_ff.out"
+    [ "$failed" = 0 ] || fail "a timing model of $mode failed"
 done
 
 echo

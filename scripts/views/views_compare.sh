@@ -1,16 +1,14 @@
 #!/usr/bin/env bash
-# Timing models of greenstone_pf against its flat layout at one corner
+# Early and late timing models of greenstone_pf against its flat layout, at SS and FF
 set -euo pipefail
 
 scripts=$(cd "$(dirname "$0")" && pwd)
-: "${VIEWS_DIR:?}" "${VIEWS_COMPARE_OUT:?}" "${VIEWS_COMPARE_CORNER:?}" "${VIEWS_COMPARE_TOLERANCE_PS:?}" "${VIEWS_LEFS:?}"
+: "${VIEWS_DIR:?}" "${VIEWS_COMPARE_OUT:?}" "${VIEWS_COMPARE_TOLERANCE_PS:?}" "${VIEWS_LEFS:?}"
 modes=${VIEWS_MODES:-func shift}
+corners=${VIEWS_COMPARE_CORNERS:-ss ff}
 threads=${VIEWS_THREADS:-4}
-corner=$VIEWS_COMPARE_CORNER
-model_corner=${VIEWS_COMPARE_MODEL_CORNER:-$corner}
+models=${VIEWS_COMPARE_MODELS:-$VIEWS_DIR}
 out=$VIEWS_COMPARE_OUT
-libs_name=VIEWS_$(echo "$corner" | tr a-z A-Z)_LIBS
-libs=${!libs_name:?}
 
 fail() {
     echo "ERROR: $*" | tee -a "$out/comparison.txt"
@@ -18,41 +16,94 @@ fail() {
     exit 1
 }
 
+rm -rf "$out"
 mkdir -p "$out"
-rm -f "$out"/*
 for view in greenstone_pf.v greenstone_pf_nominal.spef; do
     [ -s "$VIEWS_DIR/$view" ] || fail "no $VIEWS_DIR/$view: run make views first"
 done
 
-# Figures of each mode, flat in openroad and from the model in OpenSTA
+# Release 1.1's models, for the comparison's own test
+# With VIEWS_EARLY_ARCS=0 the generator leaves the early tables out and the
+# early library carries the late ones. They are built here from the same
+# database, SPEF and SDC as the views.
+if [ "${VIEWS_EARLY_ARCS:-1}" = 0 ]; then
+    : "${VIEWS_ODB:?}"
+    models=$out/models
+    mkdir -p "$models"
+    for corner in $corners; do
+        upper=$(echo "$corner" | tr a-z A-Z)
+        libs_name=VIEWS_${upper}_LIBS
+        for mode in $modes; do
+            echo "== $mode at $corner: model with the early tables left out"
+            log=$models/model_${mode}_$corner.log
+            env VIEWS_MODE="$mode" VIEWS_CORNER="$upper" VIEWS_LIBS="${!libs_name:?}" VIEWS_ODB="$VIEWS_ODB" \
+                VIEWS_SPEF="$VIEWS_DIR/greenstone_pf_nominal.spef" VIEWS_SDC="$VIEWS_DIR/work/greenstone_pf_${mode}_model.sdc" \
+                VIEWS_WORK="$models" VIEWS_THREADS="$threads" VIEWS_EARLY_ARCS=0 \
+                VIEWS_EARLY_LIB="$models/greenstone_pf_${mode}_${corner}_early.lib" \
+                VIEWS_LATE_LIB="$models/greenstone_pf_${mode}_${corner}_late.lib" \
+                openroad -exit -no_init -threads "$threads" "$scripts/views_timing_model.tcl" > "$log" 2>&1 \
+                || fail "the model of $mode at $corner failed, see $log"
+            [ "$(tail -n 1 "$log")" = "VIEWS_MODEL PASS" ] || fail "the model of $mode at $corner ended without a verdict, see $log"
+            grep '^arcs: early tables left out' "$log"
+        done
+    done
+fi
+
+# One figures session: its log ends in the verdict
+figures() {
+    local log=$1
+    shift
+    if ! env "$@" > "$log" 2>&1; then
+        grep '^ERROR' "$log" || tail -n 5 "$log"
+        return 1
+    fi
+    [ "$(tail -n 1 "$log")" = "VIEWS_COMPARE PASS" ] || { echo "$log ends without a verdict"; return 1; }
+}
+
+# Figures of each mode and corner, flat in openroad, the two corners of a
+# mode side by side, and from the models in OpenSTA
 flat=() model=()
 for mode in $modes; do
-    ports_name=VIEWS_COMPARE_${mode}_PORTS
-    ports=${!ports_name:?}
     sdc=$VIEWS_DIR/work/greenstone_pf_${mode}_no_driver.sdc
-    lib=$VIEWS_DIR/greenstone_pf_${mode}_${model_corner}.lib
-    for file in "$sdc" "$lib"; do
-        [ -s "$file" ] || fail "no $file: run make views first"
+    [ -s "$sdc" ] || fail "no $sdc: run make views first"
+    jobs=()
+    for corner in $corners; do
+        libs_name=VIEWS_$(echo "$corner" | tr a-z A-Z)_LIBS
+        echo "== $mode at $corner: flat"
+        figures "$out/flat_${mode}_$corner.log" VIEWS_SIDE=flat VIEWS_MODE="$mode" VIEWS_CORNER="$corner" \
+            VIEWS_NETLIST="$VIEWS_DIR/greenstone_pf.v" VIEWS_SDC="$sdc" VIEWS_FIGURES="$out/flat_${mode}_$corner.tsv" \
+            VIEWS_LEFS="$VIEWS_LEFS" VIEWS_LIBS="${!libs_name:?}" VIEWS_SPEF="$VIEWS_DIR/greenstone_pf_nominal.spef" \
+            openroad -exit -no_init -threads "$threads" "$scripts/views_compare.tcl" &
+        jobs+=("$!:$corner")
     done
-    echo "== $mode, flat at $corner"
-    env VIEWS_SIDE=flat VIEWS_MODE="$mode" VIEWS_NETLIST="$VIEWS_DIR/greenstone_pf.v" VIEWS_SDC="$sdc" \
-        VIEWS_PORTS="$ports" VIEWS_FIGURES="$out/flat_$mode.tsv" VIEWS_LEFS="$VIEWS_LEFS" VIEWS_LIBS="$libs" \
-        VIEWS_SPEF="$VIEWS_DIR/greenstone_pf_nominal.spef" \
-        openroad -exit -no_init -threads "$threads" "$scripts/views_compare.tcl" > "$out/flat_$mode.log" 2>&1 \
-        || { grep '^ERROR' "$out/flat_$mode.log" || tail -n 5 "$out/flat_$mode.log"; fail "flat figures of $mode failed"; }
-    [ "$(tail -n 1 "$out/flat_$mode.log")" = "VIEWS_COMPARE PASS" ] || fail "flat figures of $mode ended without a verdict"
-    echo "== $mode, $(basename "$lib")"
-    env VIEWS_SIDE=model VIEWS_MODE="$mode" VIEWS_NETLIST="$VIEWS_DIR/greenstone_pf.v" VIEWS_SDC="$sdc" \
-        VIEWS_PORTS="$ports" VIEWS_FIGURES="$out/model_$mode.tsv" VIEWS_MODEL="$lib" \
-        sta -no_splash -exit -no_init -threads "$threads" "$scripts/views_compare.tcl" > "$out/model_$mode.log" 2>&1 \
-        || { grep '^ERROR' "$out/model_$mode.log" || tail -n 5 "$out/model_$mode.log"; fail "model figures of $mode failed"; }
-    [ "$(tail -n 1 "$out/model_$mode.log")" = "VIEWS_COMPARE PASS" ] || fail "model figures of $mode ended without a verdict"
-    grep '^left out' "$out/model_$mode.log" | sed 's/ _[0-9a-f]*_p_\([A-Za-z]*\)/ (\1)/g' || true
-    flat+=("$out/flat_$mode.tsv")
-    model+=("$out/model_$mode.tsv")
+    for job in "${jobs[@]}"; do
+        wait "${job%%:*}" || fail "flat figures of $mode at ${job#*:} failed, see $out/flat_${mode}_${job#*:}.log"
+    done
+    for corner in $corners; do
+        model_corner=${VIEWS_COMPARE_MODEL_CORNER:-$corner}
+        early=$models/greenstone_pf_${mode}_${model_corner}_early.lib
+        late=$models/greenstone_pf_${mode}_${model_corner}_late.lib
+        for file in "$early" "$late"; do
+            [ -s "$file" ] || fail "no $file: run make views first"
+        done
+        echo "== $mode at $corner: $(basename "$early") with $(basename "$late")"
+        figures "$out/model_${mode}_$corner.log" VIEWS_SIDE=model VIEWS_MODE="$mode" VIEWS_CORNER="$corner" \
+            VIEWS_NETLIST="$VIEWS_DIR/greenstone_pf.v" VIEWS_SDC="$sdc" VIEWS_FIGURES="$out/model_${mode}_$corner.tsv" \
+            VIEWS_EARLY_MODEL="$early" VIEWS_LATE_MODEL="$late" \
+            sta -no_splash -exit -no_init -threads "$threads" "$scripts/views_compare.tcl" \
+            || fail "model figures of $mode at $corner failed, see $out/model_${mode}_$corner.log"
+        grep '^left out' "$out/model_${mode}_$corner.log" | sed 's/ _[0-9a-f]*_p_\([A-Za-z]*\)/ (\1)/g' | sort -u || true
+        flat+=("$out/flat_${mode}_$corner.tsv")
+        model+=("$out/model_${mode}_$corner.tsv")
+    done
 done
 
 # Table
-python3 "$scripts/views_table.py" --flat "${flat[@]}" --model "${model[@]}" \
-    --label "greenstone_pf models (${model_corner}) against the flat layout at $corner, $(basename "$VIEWS_DIR")" \
+label="greenstone_pf early and late models against the flat layout, $(basename "$VIEWS_DIR")"
+if [ "${VIEWS_EARLY_ARCS:-1}" = 0 ]; then
+    label="$label, with release 1.1's models (early tables left out)"
+elif [ -n "${VIEWS_COMPARE_MODEL_CORNER:-}" ]; then
+    label="$label, with the $VIEWS_COMPARE_MODEL_CORNER models at every corner"
+fi
+python3 "$scripts/views_table.py" --flat "${flat[@]}" --model "${model[@]}" --label "$label" \
     --tolerance "$VIEWS_COMPARE_TOLERANCE_PS" --csv "$out/comparison.csv" --text "$out/comparison.txt"

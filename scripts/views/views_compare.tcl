@@ -1,16 +1,16 @@
-# Port figures of greenstone_pf at one corner, from the flat layout or from a
-# timing model, for the comparison of the two
+# Port figures of greenstone_pf at one corner, from the flat layout or from
+# its early and late timing models, for the comparison of the two
 
 source [file join [file dirname [info script]] views_common.tcl]
 
 set name VIEWS_COMPARE
 set side [views_env $name VIEWS_SIDE]
 set mode [views_env $name VIEWS_MODE]
+set corner [views_env $name VIEWS_CORNER]
 set netlist [views_file $name [views_env $name VIEWS_NETLIST]]
 set sdc [views_file $name [views_env $name VIEWS_SDC]]
-set ports [views_env $name VIEWS_PORTS]
 set output [views_env $name VIEWS_FIGURES]
-puts "side $side, mode $mode"
+puts "side $side, mode $mode, corner $corner"
 
 # Port list of the block
 # The wrapper for the model takes its ports from the netlist view, so both
@@ -43,8 +43,12 @@ if { $side == "flat" } {
   puts "netlist: $netlist"
   puts "parasitics: $spef"
 } elseif { $side == "model" } {
-  set model [views_file $name [views_env $name VIEWS_MODEL]]
-  views_run $name read_liberty $model
+  # The top's own reading of the models: the early library serves the min
+  # analysis and the late one the max analysis.
+  set early_model [views_file $name [views_env $name VIEWS_EARLY_MODEL]]
+  set late_model [views_file $name [views_env $name VIEWS_LATE_MODEL]]
+  views_run $name read_liberty -min $early_model
+  views_run $name read_liberty -max $late_model
   set wrapper [file rootname $output]_wrapper.v
   set channel [open $wrapper w]
   puts $channel "module greenstone_pf_top ([join [lmap declaration $declarations { lindex $declaration 2 }] {, }]);"
@@ -57,7 +61,7 @@ if { $side == "flat" } {
   close $channel
   views_run $name read_verilog $wrapper
   views_run $name link_design greenstone_pf_top
-  puts "model: $model"
+  puts "model: $early_model (min), $late_model (max)"
 } else {
   views_fail $name "VIEWS_SIDE is '$side', not flat or model"
 }
@@ -105,9 +109,10 @@ set_propagated_clock [all_clocks]
 unset_timing_derate
 
 # Figures
-# For each port and check, the worst path through the port: from an input
-# to its registers, or to an output from its registers. A path that touches
-# an SRAM rests on the SRAM's typical-only view.
+# For each port bit and check, the worst path through the port: from an input
+# to its registers, or to an output from its registers. Setup takes the late
+# figures and hold the early ones. A path that touches an SRAM rests on the
+# SRAM's typical-only view.
 proc sram_on_path { path_end } {
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
@@ -119,66 +124,61 @@ proc sram_on_path { path_end } {
   return 0
 }
 
-proc figure_line { mode side port check arrival required slack sram start end } {
-  return [join [list $mode $side $port $check [format %.2f $arrival] [format %.2f $required] \
-    [format %.2f $slack] $sram $start $end] "\t"]
+set port_names {}
+foreach declaration $declarations {
+  lassign $declaration direction range port
+  if { [regexp {\[(\d+):(\d+)\]} $range -> high low] } {
+    set step [expr { $high >= $low ? -1 : 1 }]
+    for { set bit $high } { $bit != $low + $step } { incr bit $step } {
+      lappend port_names "$port\[$bit\]"
+    }
+  } else {
+    lappend port_names $port
+  }
+}
+
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
 }
 
 set channel [open $output w]
-puts $channel [join { mode side port check arrival_ps required_ps slack_ps sram startpoint endpoint } "\t"]
+puts $channel [join { mode corner side port direction check arrival_ps required_ps slack_ps sram startpoint endpoint } "\t"]
 set count 0
-foreach pattern $ports {
-  set matched [get_ports -quiet $pattern]
-  if { [llength $matched] == 0 } {
-    views_fail $name "no port matches $pattern"
+set untimed 0
+foreach port_name $port_names {
+  set port [get_ports -quiet $port_name]
+  if { [llength $port] != 1 } {
+    views_fail $name "no port $port_name"
   }
-  foreach port $matched {
-    set port_name [get_full_name $port]
-    set direction [get_property $port direction]
-    array unset arrival
-    foreach { check side_of_delay } { setup max hold min } {
-      if { $direction == "input" } {
-        set path_ends [find_timing_paths -from $port -path_delay $side_of_delay -group_path_count 1 -sort_by_slack]
-      } else {
-        set path_ends [find_timing_paths -to $port -path_delay $side_of_delay -group_path_count 1 -sort_by_slack]
-      }
-      if { [llength $path_ends] == 0 } {
-        puts $channel [join [list $mode $side $port_name $check missing missing missing - - -] "\t"]
-        puts "no $check path through $port_name"
-        continue
-      }
-      set path_end [lindex $path_ends 0]
-      set slack [get_property $path_end slack]
-      set arrival($check) [get_property [lindex [get_property $path_end points] end] arrival]
-      if { $check == "setup" } {
-        set required($check) [expr { $arrival($check) + $slack }]
-      } else {
-        set required($check) [expr { $arrival($check) - $slack }]
-      }
-      puts $channel [figure_line $mode $side $port_name $check $arrival($check) $required($check) $slack \
-        [sram_on_path $path_end] [get_full_name [get_property $path_end startpoint]] \
-        [get_full_name [get_property $path_end endpoint]]]
-      incr count
+  set direction [get_property $port direction]
+  if { $port_name in $clock_sources } {
+    puts $channel [join [list $mode $corner $side $port_name $direction clock - - - - - -] "\t"]
+    continue
+  }
+  foreach { check path_delay } { setup max hold min } {
+    if { $direction == "input" } {
+      set path_ends [find_timing_paths -from $port -path_delay $path_delay -group_path_count 1 -sort_by_slack]
+    } else {
+      set path_ends [find_timing_paths -to $port -path_delay $path_delay -group_path_count 1 -sort_by_slack]
     }
-
-    # A model has one clock-to-output arc, the late one, and times hold on
-    # the earlier of its rise and fall. The flat figure to match is the same.
-    if { $side == "flat" && $direction == "output" && [info exists arrival(hold)] } {
-      set late {}
-      foreach edge { -rise_to -fall_to } {
-        set path_end [lindex [find_timing_paths $edge $port -path_delay max -group_path_count 1] 0]
-        if { $path_end != "" } {
-          lappend late [get_property [lindex [get_property $path_end points] end] arrival]
-        }
-      }
-      if { [llength $late] == 2 } {
-        set late [tcl::mathfunc::min {*}$late]
-        puts $channel [figure_line $mode $side $port_name hold_late $late $required(hold) \
-          [expr { $late - $required(hold) }] - - -]
-      }
+    if { [llength $path_ends] == 0 } {
+      puts $channel [join [list $mode $corner $side $port_name $direction $check none none none - - -] "\t"]
+      incr untimed
+      continue
     }
+    set path_end [lindex $path_ends 0]
+    set slack [get_property $path_end slack]
+    set arrival [get_property [lindex [get_property $path_end points] end] arrival]
+    set required [expr { $check == "setup" ? $arrival + $slack : $arrival - $slack }]
+    puts $channel [join [list $mode $corner $side $port_name $direction $check [format %.2f $arrival] \
+      [format %.2f $required] [format %.2f $slack] [sram_on_path $path_end] \
+      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]] "\t"]
+    incr count
   }
 }
 close $channel
-puts "figures: $count in $output"
+puts "figures: $count in $output, $untimed checks without a path, [llength $port_names] ports"
 puts "$name PASS"
