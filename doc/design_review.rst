@@ -380,3 +380,58 @@ build of release 1.1 (commit 17dd6d8, run release_1_1) and the release build
        section Test), so a chain crosses between branches once per branch.
      - release_1_1d: hold in ``shift``, own check ``make scan-shift``
      - closed: 571 hold buffers, 217 of them on scan hops
+
+Hand-off views review
+---------------------
+
+Release 1.2 changes the hand-off views and their checks alone. The rows give
+the three faults found in release 1.1's views, which would have stopped chip
+integration from using them as they stood, with the check that now covers each.
+The figures come from the views built on release_1_1d's database with the
+new scripts (run views_1_2a). The release 1.2 build has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 17 10
+
+   * - ID
+     - finding
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - HV-1
+     - Each Liberty model had one clock-to-output arc per output, the late
+       one, so a top timing hold on it was optimistic by up to 131 ps on
+       ``pf_valid``. ``make views-compare`` judged output hold on the late
+       arrival, compared 17 sample ports and ran at SS only.
+     - high
+     - An early and a late library for each mode and corner, their
+       clock-to-output tables measured at the port. The comparison covers
+       every port of both modes at SS and FF, hold on the early model and
+       setup on the late one.
+     - ``make views-compare``, ``views-compare-bad``
+     - worst difference 0.28 ps on views_1_2a; the one-arc model fails
+   * - HV-2
+     - The hand-off SDC was the mode's own file. It sourced the sign-off
+       tool's helper and read ``SIGNOFF_MODE`` and ``clock_tree_built``, so
+       it could not be read away from the build machine.
+     - high
+     - A generated plain SDC with the port budgets on a reference register
+       clock pin, the assumed clock arrival stated beside them.
+     - ``make handoff-sdc-check``, ``handoff-sdc-check-bad``
+     - within 0.63 ps of sign-off's reading in both modes at SS and FF; the
+       SDC without reference pins fails by up to 392 ps
+   * - HV-3
+     - The views were built under ``build/`` and never committed, and the
+       sign-off run's ``rebuilt`` check had nothing to judge, so nothing
+       showed that what was handed off is what the release builds.
+     - medium
+     - The LEF, netlist, SDCs, models and IR report are committed in
+       ``views/`` and named in the sign-off configuration's ``[[rebuilt]]``.
+       The LEF is checked against the GDS.
+     - sign-off ``rebuilt``, ``make views-ir-rebuilt``, ``make
+       abstract-check``, ``abstract-check-bad``
+     - ``signoff --only rebuilt`` passes 12 of 12 on views_1_2a (13 with the
+       IR report); judged in a whole run only by the release 1.2 build, not
+       yet run

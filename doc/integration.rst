@@ -13,35 +13,100 @@ Hand-off views
 --------------
 
 ``make views`` writes the views from the final routed database, after the ECO
-stage, into ``build/views/``, and ``make signoff`` runs it after the sign-off
-run. ``make views-compare`` reads each timing model back beside the block's
-own netlist and SPEF and compares port timing at SS.
+stage, into ``build/views/``, and ``make signoff`` runs it before the sign-off
+run. The views that chip integration reads are committed in ``views/``, each
+with a header naming its generator, and the sign-off run's ``rebuilt`` check
+compares them with the ones just built. The committed set was built from the
+database of run release_1_1d (run views_1_2a), which the release 1.2 build
+must reproduce byte for byte. The GDS (60.5 MB) and the SPEF (61.7 MB) are not
+committed because of their size.
 
-==================================  ===========  ==========================================
-file                                format       contents
-==================================  ===========  ==========================================
-``greenstone_pf.gds``               GDS          filled layout with the SRAMs merged
-``greenstone_pf.lef``               LEF          abstract: signal pins, M1 to M7
-                                                 obstructions, M8 and M9 straps as VDD
-                                                 and VSS pins
-``greenstone_pf_func_ss.lib`` ...   Liberty      one model for each mode (``func``,
-                                                 ``shift``) and corner (SS, FF)
-``greenstone_pf.v``                 Verilog      netlist for simulation and STA
-``greenstone_pf.lvs.v``             Verilog      netlist with supplies, taps and fill
-``greenstone_pf_nominal.spef``      SPEF         extraction with the kit's single RC set
-``greenstone_pf_func.sdc``, shift   SDC          the constraints of each mode
-==================================  ===========  ==========================================
+==========================================  ===========  ======================================
+file                                        format       contents
+==========================================  ===========  ======================================
+``greenstone_pf.gds``                       GDS          filled layout with the SRAMs merged
+                                                         (``build/views/`` only)
+``greenstone_pf.lef``                       LEF          abstract: signal pins, M1 to M7
+                                                         obstructions, M8 and M9 straps as VDD
+                                                         and VSS pins
+``greenstone_pf_func_ss_early.lib`` ...     Liberty      an early and a late model for each
+                                                         mode (``func``, ``shift``) and corner
+                                                         (SS, FF)
+``greenstone_pf.v``                         Verilog      netlist for simulation and STA
+``greenstone_pf.lvs.v``                     Verilog      netlist with supplies, taps and fill
+                                                         (``build/views/`` only)
+``greenstone_pf_nominal.spef``              SPEF         extraction with the kit's single RC set
+                                                         (``build/views/`` only)
+``greenstone_pf_func.sdc``, shift           SDC          the constraints of each mode, for
+                                                         timing the block flat
+``greenstone_pf_ir.txt``                    text         static IR drop of the virus run, by
+                                                         rail and bump offset, with drop maps
+==========================================  ===========  ======================================
 
-Each model is written in a session of its own corner, so that the FF model
-never carries SS delays, and from a copy of the mode's SDC without the
-driving cell and the output loads, which would otherwise be counted into
-every arc. The models carry no derate. A model has one clock-to-output arc
-for each output, the late one, so it is optimistic for hold at the top by up
-to 131 ps on ``pf_valid`` and 47 ps on ``trn_ready`` (release_1_1c, ``make
-views-compare``). The integrator should budget the top's
-hold against the block's flat netlist and SPEF rather than the model. The
-SRAM macros have only a typical timing view, which we derate by 10% at SS and
-FF, so every figure that passes through a macro is an estimate.
+Timing models
+~~~~~~~~~~~~~
+
+Each mode and corner has two libraries with the same cell. The early one
+carries the earliest clock-to-output delay of every output, for hold at the
+top, and the late one the latest, for setup. The top must read both for the
+block's corner, the early one for its min analysis and the late one for its max
+analysis. In OpenSTA that is::
+
+    read_liberty -min views/greenstone_pf_func_ss_early.lib
+    read_liberty -max views/greenstone_pf_func_ss_late.lib
+
+Read alone, the late library is optimistic for hold at the top by up to
+141 ps (``pf_valid`` at SS). Both libraries carry the same input setup and
+hold constraints. Each model is written in a session of its own corner, from a
+copy of the mode's SDC without the driving cell and the output loads. Its
+clock-to-output tables are measured at the port with each table load, so the
+block's wire from the output driver to the pin is counted, and the index is the
+top's load alone. The models carry no derate.
+
+``make views-compare`` times every port of both modes at SS and at FF twice:
+the models inside a one-instance top, and the flat netlist with its SPEF under
+the same constraints. Hold is judged on the early models and setup on the late
+ones, within 3 ps. On the database of release_1_1d the worst difference is
+0.28 ps (run views_1_2a). ``views-compare-bad`` builds release 1.1's kind of
+model, whose early library carries the late tables, and the comparison must
+fail on its hold figures.
+
+The SRAM macros have only a typical timing view, which we derate by 10% at SS
+and FF, so every figure that passes through a macro is an estimate.
+
+Constraints
+~~~~~~~~~~~
+
+The hand-off SDC of each mode is plain SDC, for timing the block flat with
+``greenstone_pf.v`` and its SPEF. Times are in ps and capacitances in fF. The
+port budgets count from a reference register clock pin, chosen as the register
+whose clock arrives nearest the mean arrival over the clock's registers at both
+SS and FF. The SDC gives those means and the pin's arrival beside the budgets
+(in ``func``, clk_l2 at 365.1 ps at SS and 230.2 ps at FF). ``make
+handoff-sdc-check`` reads it in a plain ``sta`` session with only the kit
+Liberty, and compares every port's setup and hold slack with the mode's own SDC
+as sign-off reads it. They agree within 0.63 ps in both modes at SS and FF. With
+the reference pins removed, so that budgets count from the clock ports, the
+check fails by up to 392 ps (``handoff-sdc-check-bad``).
+
+IR results
+~~~~~~~~~~
+
+``greenstone_pf_ir.txt`` (``make views-ir``, after ``make ir-offsets``) holds,
+for each rail, the worst static drop at 1x and 1.25x the virus power at each of
+the eight bump offsets, the worst location, the virus power by group, and a
+drop map of each rail at its worst offset in 5 um bins. doc/power.rst explains
+the bump model.
+
+Abstract
+~~~~~~~~
+
+``make abstract-check`` reads the LEF and the GDS and checks the outline and
+every pin's name, layer and position against the GDS labels and pin shapes.
+The M8 straps of VDD and VSS have no label in the GDS, so only their drawn
+metal is checked there. ``abstract-check-bad`` moves one pin in the LEF and
+must fail. ``make gds-digest`` gives a SHA-256 of the GDS with its time stamps
+zeroed, since two builds of the same database differ only there.
 
 Outline and routing layers
 --------------------------
@@ -264,9 +329,15 @@ needs them.
 Known limitations
 -----------------
 
-* The timing models are optimistic for hold at outputs (one late
-  clock-to-output arc), by up to 131 ps on ``pf_valid`` and 47 ps on
-  ``trn_ready`` (release_1_1c). Hold at the top should be checked flat.
+* In OpenSTA with the kit Liberty, ``scan_en`` held at 1 disables the clock
+  gates' CLK to GCLK arcs, whose Liberty arc carries a ``when`` condition. In
+  ``shift`` a plain ``sta`` session with the hand-off SDC therefore clocks
+  only the 557 registers outside the gates and times 65 of the 243 ports, and
+  the shift SDC's reference pins are chosen among those registers. The
+  timing models are built with ``scan_en`` free in ``shift`` for that reason.
+* ``rst_l2_n`` is bounded by ``set_max_delay`` with clock latency ignored.
+  Its setup constraint in the models is set so that a top with the same bound
+  sees the block's own slack.
 * The SRAM timing and power views are typical only. Paths through a macro
   carry a 10% derate at SS and FF, and the macros' 23.3 mW is an estimate.
 * The SRAMs are not on the scan chains and the block has no memory test.

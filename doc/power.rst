@@ -114,6 +114,11 @@ x 50, y 25  6.52, 1.03%   7.69, 1.22%
 x 75, y 25  9.63, 1.53%   6.86, 1.09%
 ==========  ============  ============
 
+The same figures, at 1x and at 1.25 times the virus power, with the worst
+location of each rail, the power by group and a drop map of each rail at its
+worst offset, are handed off as plain text in ``views/greenstone_pf_ir.txt``
+(``make views-ir``, built from this run's IR analysis).
+
 The worst case is VDD at the offset of 75 um in x and 25 um in y, 1.53% at
 the virus power and 1.91% at 1.25 times it, against 3%. VSS is worst at 25 um
 in x and 25 um in y, 1.48%. The die is 10 um shorter than release 1.0's, so

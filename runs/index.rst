@@ -27,17 +27,20 @@ cts_leaf_pull  6        clock tree        +1.3      --          --             -
 release_1_1b   6        GDS, sign-off     +41.7     0           +3.1 / +3.1    0         0    350.7 x 64.0, 56.5%  40,029
 release_1_1c   6        GDS, sign-off     +30.0     0           +5.2 / +5.2    0         0    350.7 x 64.0, 55.6%  37,251
 release_1_1d   6        GDS, sign-off     +30.0     0           +5.2 / +5.2    0         0    350.7 x 64.0, 55.6%  37,251
+views_1_2a     6        hand-off views    +30.0     0           +5.2 / +5.2    0         0    350.7 x 64.0, 55.6%  37,251
 =============  =======  ================  ========  ==========  =============  ========  ===  ===================  ======
 
 Records: place_w4.rst, place_w6.rst, place_w6r.rst, place_w6s.rst,
 place_w6t.rst, region_trials.rst, place_w6u.rst, cts_trunk.rst,
-route_w6u.rst, route_w6v.rst, release_1_0.rst and release_1_1.rst, with the
+route_w6u.rst, route_w6v.rst, release_1_0.rst, release_1_1.rst and
+views_1_2a.rst, with the
 layout pictures beside them. release_1_1 is the gated design (release 1.1),
 whose sign-off run failed on clock slew at TT. cts_slew_d25 and
 cts_leaf_pull are trials against that miss at the tree stage, recorded in
 release_1_1.rst, as are the three builds that followed: release_1_1b (the
 tree-stage repair of the clock slew), release_1_1c (scan chains by clock
-branch) and release_1_1d, the release build. The placed timing of
+branch) and release_1_1d, the release build. views_1_2a built release
+1.2's hand-off views on release_1_1d's database, whose figures its row repeats. The placed timing of
 place_w6t rests on an illegal placement (walker cells over the banks). The
 region and cts_trunk rows are trials that failed, and their records give the
 tool's lines. Hold is given as ``func`` / ``shift``, the worst at any corner. For
