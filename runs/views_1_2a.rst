@@ -99,3 +99,15 @@ What failed or went unchecked
   1 ps agreement could fail on another database.
 * The M8 straps of VDD and VSS have no label or pin shape in the GDS, so the
   abstract check covers only their drawn metal there.
+* Three of the model generator's own checks have not yet been seen to fail
+  on a bad input: early no later than late in the written files, the two
+  libraries differing only in their clock-to-output values, and the bound of
+  ``rst_l2_n`` found in the timing report. The missing early arc, the
+  generated-file line and the path or date check were seen to fail.
+* ``views-compare`` compares arrivals and slacks at the specified loads of 5
+  and 10 fF. Output transitions, and loads outside 1.44 to 11.52 fF, where
+  the tables extrapolate, are not compared with the flat layout.
+* ``rst_l2_n``'s setup constraint in the models holds only under the mode's
+  ``set_max_delay 1111 -ignore_clock_latency`` on that pin. A top that times
+  it as a plain synchronous input is pessimistic by 315 ps at SS and 205 ps
+  at FF.
