@@ -51,3 +51,33 @@ views-compare-bad:
 	    echo "ERROR: case $$case failed on more than its figures"; exit 1; fi; \
 	  echo "case $$case: the comparison fails on its figures"; \
 	done
+
+# The timing model's own checks on bad inputs: each case stops the model
+# session of func at SS with its check's message (the '# expect:' line of the
+# case), on the SPEF and model SDC of the last make views.
+VIEWS_MODEL_CASES = views_model_swapped views_model_other_difference views_model_no_bound
+VIEWS_MODEL_BAD_DIR = $(VIEWS_DIR)/model_bad
+VIEWS_MODEL_BAD_LIBS = $(call views_print,WC_NLDM_LIB_FILES) $(VIEWS_SRAM_LIBS)
+
+.PHONY: views-model-bad
+views-model-bad:
+	@for case in $(VIEWS_MODEL_CASES); do \
+	  out=$(VIEWS_MODEL_BAD_DIR)/$$case; rm -rf $$out; mkdir -p $$out; \
+	  expect=$$(sed -n 's/^# expect: //p' $(VIEWS_CASES)/$$case.env); \
+	  [ -n "$$expect" ] || { echo "ERROR: $$case.env has no expect line"; exit 1; }; \
+	  echo "== case $$case"; \
+	  if env $(VIEWS_KIT) VIEWS_MODE=func VIEWS_CORNER=SS VIEWS_LIBS="$(VIEWS_MODEL_BAD_LIBS)" \
+	       VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_DIR)/greenstone_pf_nominal.spef \
+	       VIEWS_SDC=$(VIEWS_DIR)/work/greenstone_pf_func_model.sdc VIEWS_WORK=$$out VIEWS_THREADS=$(VIEWS_THREADS) \
+	       VIEWS_EARLY_LIB=$$out/early.lib VIEWS_LATE_LIB=$$out/late.lib \
+	       $$(grep -v '^#' $(VIEWS_CASES)/$$case.env) \
+	       openroad -exit -no_init -threads $(VIEWS_THREADS) $(VIEWS_SCRIPTS)/views_timing_model.tcl > $$out/model.log 2>&1; then \
+	    echo "ERROR: the model checks passed case $$case"; exit 1; fi; \
+	  [ "$$(tail -n 1 $$out/model.log)" = "VIEWS_MODEL FAIL" ] \
+	    || { echo "ERROR: case $$case ended without the model's FAIL verdict, see $$out/model.log"; exit 1; }; \
+	  grep -q 'bad input (VIEWS_MODEL_CASE=' $$out/model.log \
+	    || { echo "ERROR: case $$case never reached its bad input, see $$out/model.log"; exit 1; }; \
+	  grep -E "^ERROR: .*$$expect" $$out/model.log \
+	    || { echo "ERROR: case $$case failed on another check, see $$out/model.log"; grep '^ERROR' $$out/model.log; exit 1; }; \
+	  echo "case $$case: the model checks fail as they must"; \
+	done

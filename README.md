@@ -136,7 +136,7 @@ writes no check of its own where `signoff` makes one.
 | `make check-floorplan` | placed design and flow settings against the floorplan and scan targets |
 | `make eco` | the post-route ECO stage: hold, slew and port buffers on the routed database, part of `final` |
 | `make signoff` | the flow to GDS with the ECO stage, the whole `signoff run` (its figures go to `runs/signoff.csv`), our own checks and the hand-off views |
-| `make views`, `make views-compare` | the hand-off views under `build/views/`, and the early and late models read back against the flat layout at SS and FF (`views-compare-bad` must fail) |
+| `make views`, `make views-compare` | the hand-off views under `build/views/`, and the early and late models read back against the flat layout at SS and FF (`views-compare-bad` must fail); `views-model-bad` gives the model generator's own checks their bad inputs from `tests/cases/` |
 | `make handoff-sdc-check`, `abstract-check`, `views-ir`, `gds-digest` | the hand-off SDC in plain `sta` against the mode SDC as sign-off reads it, the LEF against the GDS (each with a `-bad` target that must fail), the IR report, and a GDS checksum without time stamps |
 | `make views-update`, `views-ir-rebuilt` | copy the built views into `views/`; compare the committed IR report with the built one through `signoff --only rebuilt` |
 | `make clock-report` | the clock tree by sink group on the final database, gated and free sinks apart |
