@@ -387,8 +387,9 @@ Hand-off views review
 Release 1.2 changes the hand-off views and their checks alone. The rows give
 the three faults found in release 1.1's views, which would have stopped chip
 integration from using them as they stood, with the check that now covers each.
-The figures come from the views built on release_1_1d's database with the
-new scripts (run views_1_2a). The release 1.2 build has not run yet.
+The figures come from the release 1.2 build (run release_1_2, commit
+a5ac70a), whose views equal those built first on release_1_1d's database (run
+views_1_2a) byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -410,8 +411,10 @@ new scripts (run views_1_2a). The release 1.2 build has not run yet.
        clock-to-output tables measured at the port. The comparison covers
        every port of both modes at SS and FF, hold on the early model and
        setup on the late one.
-     - ``make views-compare``, ``views-compare-bad``
-     - worst difference 0.28 ps on views_1_2a; the one-arc model fails
+     - ``make views-compare``, ``views-compare-bad``, ``views-model-bad``
+     - closed: worst difference 0.28 ps on release_1_2; the one-arc model
+       fails by 131.44 ps on ``pf_valid``, and the model's own checks stop on
+       each of their three bad inputs
    * - HV-2
      - The hand-off SDC was the mode's own file. It sourced the sign-off
        tool's helper and read ``SIGNOFF_MODE`` and ``clock_tree_built``, so
@@ -420,8 +423,9 @@ new scripts (run views_1_2a). The release 1.2 build has not run yet.
      - A generated plain SDC with the port budgets on a reference register
        clock pin, the assumed clock arrival stated beside them.
      - ``make handoff-sdc-check``, ``handoff-sdc-check-bad``
-     - within 0.63 ps of sign-off's reading in both modes at SS and FF; the
-       SDC without reference pins fails by up to 392 ps
+     - closed: within 0.63 ps of sign-off's reading in both modes at SS and
+       FF on release_1_2; the SDC without reference pins fails by up to
+       392 ps. In ``shift``, plain ``sta`` times only 65 of the 243 ports
    * - HV-3
      - The views were built under ``build/`` and never committed, and the
        sign-off run's ``rebuilt`` check had nothing to judge, so nothing
@@ -432,6 +436,6 @@ new scripts (run views_1_2a). The release 1.2 build has not run yet.
        The LEF is checked against the GDS.
      - sign-off ``rebuilt``, ``make views-ir-rebuilt``, ``make
        abstract-check``, ``abstract-check-bad``
-     - ``signoff --only rebuilt`` passes 12 of 12 on views_1_2a (13 with the
-       IR report); judged in a whole run only by the release 1.2 build, not
-       yet run
+     - closed: the whole run of release_1_2 passed ``rebuilt`` (12 of 12),
+       as did its release run, and ``make views-ir-rebuilt`` 13 of 13; the
+       abstract check passes and fails with ``haddr[2]`` moved

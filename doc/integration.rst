@@ -4,10 +4,9 @@ greenstone-pf integration notes
 greenstone-pf is the L2 delta-correlation prefetcher of one core, a flat ASAP7
 block with twelve SRAM macros that the chip places 128 times. These notes give
 what chip integration needs to place, clock, power and time it. Measured
-figures come from the release 1.1 build (run release_1_1d, commit 123dc84)
-unless a figure names another run. Figures named release_1_1c come from the
-build before it, whose database the same flow inputs produced
-(runs/release_1_1.rst gives how the two compare).
+figures come from the release 1.2 build (run release_1_2, commit a5ac70a),
+whose final database is byte-identical to release 1.1's (run release_1_1d),
+unless a figure names another run.
 
 Hand-off views
 --------------
@@ -17,9 +16,10 @@ stage, into ``build/views/``, and ``make signoff`` runs it before the sign-off
 run. The views that chip integration reads are committed in ``views/``, each
 with a header naming its generator, and the sign-off run's ``rebuilt`` check
 compares them with the ones just built. The committed set was built from the
-database of run release_1_1d (run views_1_2a), which the release 1.2 build
-must reproduce byte for byte. The GDS (60.5 MB) and the SPEF (61.7 MB) are not
-committed because of their size.
+database of run release_1_1d (run views_1_2a), and the release 1.2 build
+(run release_1_2) rebuilt every file of it byte for byte. The GDS (60.5 MB)
+and the SPEF (61.7 MB) are not committed because of their size;
+runs/release_1_2.rst gives their sizes and a checksum of the GDS.
 
 ==========================================  ===========  ======================================
 file                                        format       contents
@@ -66,10 +66,13 @@ top's load alone. The models carry no derate.
 ``make views-compare`` times every port of both modes at SS and at FF twice:
 the models inside a one-instance top, and the flat netlist with its SPEF under
 the same constraints. Hold is judged on the early models and setup on the late
-ones, within 3 ps. On the database of release_1_1d the worst difference is
-0.28 ps (run views_1_2a). ``views-compare-bad`` builds release 1.1's kind of
-model, whose early library carries the late tables, and the comparison must
-fail on its hold figures.
+ones, within 3 ps. The worst difference is 0.28 ps (run release_1_2).
+``views-compare-bad`` builds release 1.1's kind of model, whose early library
+carries the late tables, and the comparison must fail on its hold figures.
+``views-model-bad`` gives the model generator's own checks three bad inputs
+(early and late tables exchanged, the early library at another nominal
+temperature, the bound of ``rst_l2_n`` missing from its timing report), and
+each must stop the model's session.
 
 The SRAM macros have only a typical timing view, which we derate by 10% at SS
 and FF, so every figure that passes through a macro is an estimate.
@@ -85,7 +88,8 @@ SS and FF. The SDC gives those means and the pin's arrival beside the budgets
 (in ``func``, clk_l2 at 365.1 ps at SS and 230.2 ps at FF). ``make
 handoff-sdc-check`` reads it in a plain ``sta`` session with only the kit
 Liberty, and compares every port's setup and hold slack with the mode's own SDC
-as sign-off reads it. They agree within 0.63 ps in both modes at SS and FF. With
+as sign-off reads it. They agree within 0.63 ps in both modes at SS and FF
+(run release_1_2). With
 the reference pins removed, so that budgets count from the clock ports, the
 check fails by up to 392 ps (``handoff-sdc-check-bad``).
 
@@ -225,7 +229,7 @@ arrival, and the port budgets count from that mean. For the chip this means
 the block behaves as if its port registers were clocked at one insertion delay,
 which the Liberty model carries. The clk_l2 insertion delay at the port
 registers is 365 ps at SS and 230 ps at FF on their mean, and over every
-sink it spans 359 to 431 ps at SS and 217 to 277 ps at FF (release_1_1c,
+sink it spans 359 to 431 ps at SS and 217 to 277 ps at FF (release_1_2,
 ``make clock-report`` with the sign-off SPEF), with the SRAM clock pins inside
 that span. The hclk insertion delay is 110 ps at SS.
 
@@ -307,7 +311,7 @@ the supply budget. In the chip the drops of the levels add, so the chip's own
 grid and the package drop come on top of it and must fit in what remains.
 The virus run gives 31.0 mW at SS (7.7 mW in the standard cells), and the
 worst offset (75 um in x, 25 um in y) drops 1.53% on VDD, 1.91% at 1.25
-times the power. With training idle the block draws 14.6 mW (release_1_1c). doc/power.rst gives
+times the power. With training idle the block draws 14.6 mW (release_1_2). doc/power.rst gives
 every offset and rail. The SRAM power is an estimate, because the macros have
 a typical view only.
 
@@ -337,7 +341,12 @@ Known limitations
   timing models are built with ``scan_en`` free in ``shift`` for that reason.
 * ``rst_l2_n`` is bounded by ``set_max_delay`` with clock latency ignored.
   Its setup constraint in the models is set so that a top with the same bound
-  sees the block's own slack.
+  sees the block's own slack. A top that times it as a plain synchronous
+  input, without that bound, is pessimistic by 315 ps at SS and 205 ps at FF.
+* ``make views-compare`` compares arrivals and slacks at the specified loads
+  of 5 and 10 fF. The models' output transitions, and their tables at loads
+  outside 1.44 to 11.52 fF, where they extrapolate, are not compared with the
+  flat layout.
 * The SRAM timing and power views are typical only. Paths through a macro
   carry a 10% derate at SS and FF, and the macros' 23.3 mW is an estimate.
 * The SRAMs are not on the scan chains and the block has no memory test.

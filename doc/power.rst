@@ -3,12 +3,12 @@ greenstone-pf power and static IR drop
 
 This note gives the chip's power team the block's power under the power
 virus and the static drop of its grid when fed from the chip's bump array.
-Every figure comes from run release_1_1d (runs/release_1_1.rst), the routed
-block of release 1.1 after the ECO stage, with register clock gating and scan
-chains stitched by clock branch, with the sign-off power run at SS (0.63 V)
-and our own IR check at each bump offset, unless it names run release_1_1c,
-whose database the same flow inputs built (runs/release_1_1.rst gives how the
-two compare).
+Every figure comes from run release_1_2 (runs/release_1_2.rst), the build of
+release 1.2, with the sign-off power run at SS (0.63 V) and our own IR check
+at each bump offset. Release 1.2 changes only the hand-off views: its routed
+database, with register clock gating and scan chains stitched by clock branch,
+is byte-identical to release 1.1's (run release_1_1d, runs/release_1_1.rst),
+and every figure below equals release 1.1's.
 
 The power virus
 ---------------
@@ -45,9 +45,9 @@ for each 256x32 macro that the requirements add (10.4 mW). It is an estimate.
 The groups below come from the run's per-instance power (``make
 power-groups``), beside those of release 1.0's run (release_1_0).
 
-==================================  ===========  ===========
-group                               1.0 (mW)     1.1 (mW)
-==================================  ===========  ===========
+==================================  ===========  =============
+group                               1.0 (mW)     1.1, 1.2 (mW)
+==================================  ===========  =============
 flops                               6.59         2.40
 clock buffers (``clkbuf*``)         4.50         0.77
 dummy loads (``clkload*``)          0.86         0.24
@@ -58,7 +58,7 @@ standard cells                      15.37        7.70
 macros, Liberty                     12.97        12.94
 macros, fixed                       10.40        10.40
 total                               38.74        31.04
-==================================  ===========  ===========
+==================================  ===========  =============
 
 The register gates close the clock of every register bank that does not
 load, so the flops and the clock buffers below the gates take few edges. The
@@ -73,7 +73,7 @@ internal, 3.03 mW switching and 1.91 mW leakage in the standard cells and the
 macros' Liberty power, with the fixed macro power on top. The IR analysis uses this
 total, each instance at its own power.
 
-With training idle (``make power-idle`` on run release_1_1c: the bench's
+With training idle (``make power-idle`` on run release_1_2: the bench's
 ``test=ahb`` run from 1,000 to 3,100 ns, after the reset's sweep, with only
 register accesses) the block draws 14.58 mW, of which 2.64 mW in the
 standard cells, 1.55 mW of macro Liberty power and the fixed 10.4 mW. Most of the 128 copies sit near
@@ -139,7 +139,8 @@ added below M8.
 Maps
 ----
 
-runs/release_1_1d_ir_vdd.png is the VDD map at its worst offset (75 um in x,
+The maps of run release_1_2 are byte-identical to those of run release_1_1d,
+which are committed: runs/release_1_1d_ir_vdd.png is the VDD map at its worst offset (75 um in x,
 25 um in y) and runs/release_1_1d_ir_vss.png the VSS map at its own (25 um in
 x, 25 um in y), each 2 pixels per um, blue for no drop and red for the worst drop of
 the map. Grey pixels carry no cell pin, and the dark blocks are the SRAMs,

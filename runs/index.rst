@@ -28,6 +28,7 @@ release_1_1b   6        GDS, sign-off     +41.7     0           +3.1 / +3.1    0
 release_1_1c   6        GDS, sign-off     +30.0     0           +5.2 / +5.2    0         0    350.7 x 64.0, 55.6%  37,251
 release_1_1d   6        GDS, sign-off     +30.0     0           +5.2 / +5.2    0         0    350.7 x 64.0, 55.6%  37,251
 views_1_2a     6        hand-off views    +30.0     0           +5.2 / +5.2    0         0    350.7 x 64.0, 55.6%  37,251
+release_1_2    6        GDS, sign-off     +30.0     0           +5.2 / +5.2    0         0    350.7 x 64.0, 55.6%  37,251
 =============  =======  ================  ========  ==========  =============  ========  ===  ===================  ======
 
 Records: place_w4.rst, place_w6.rst, place_w6r.rst, place_w6s.rst,
@@ -40,7 +41,9 @@ cts_leaf_pull are trials against that miss at the tree stage, recorded in
 release_1_1.rst, as are the three builds that followed: release_1_1b (the
 tree-stage repair of the clock slew), release_1_1c (scan chains by clock
 branch) and release_1_1d, the release build. views_1_2a built release
-1.2's hand-off views on release_1_1d's database, whose figures its row repeats. The placed timing of
+1.2's hand-off views on release_1_1d's database, whose figures its row repeats. release_1_2
+(release_1_2.rst) is the release 1.2 build of commit a5ac70a, whose final
+database is byte-identical to release_1_1d's. The placed timing of
 place_w6t rests on an illegal placement (walker cells over the banks). The
 region and cts_trunk rows are trials that failed, and their records give the
 tool's lines. Hold is given as ``func`` / ``shift``, the worst at any corner. For

@@ -75,7 +75,7 @@ check                                  result
 ``signoff --only rebuilt``             12 of 12 passed; with the IR report 13 of 13
 =====================================  ======================================================
 
-Committed views: 9.1 MB in all, of which the netlist is 8.0 MB and each of the
+Committed views: 9,498,368 bytes (9.1 MiB) in all, of which the netlist is 8.0 MB and each of the
 eight libraries about 177 kB. The GDS is 60,540,442 bytes, SHA-256 with time
 stamps zeroed (``make gds-digest``)
 ``abf0ba314fa101d4d5971b5ae3f89963a1bc4deeb08c636a439eafeb22351191``; the SPEF

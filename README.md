@@ -11,64 +11,66 @@ macros, clocked at 900 MHz (`clk_l2`) with an AHB-Lite register port on
 
 ![Routed layout](runs/release_1_1d.png)
 
-The picture is the routed block of run release_1_1d (see runs/): the macro
+The picture is the routed block of run release_1_1d (see runs/), byte for
+byte the picture that run release_1_2 made of its equal database: the macro
 row on the south edge, index ways at the west end, history banks in mirrored
 pairs, the walkers over the middle of the history row and the filter and
 issue queue at the east end.
 
-**Status: release 1.1 is signed off.** Release 1.1 adds register clock gating
-(107 gates in the RTL on 6,083 of 6,625 flops) and takes the standard cells'
-power under the power virus from 15.37 to 7.70 mW. Its build (run
-release_1_1d, one `make signoff` in a clean checkout of 123dc84 with `build/`
-empty) ended in `SIGNOFF PASS greenstone_pf: 28 passed`, every own script
-passed, and the release run (`--release`) ended in
-`SIGNOFF PASS greenstone_pf: 29 passed`. The release run, `make power-idle`
-and `make clock-report` ran on the database of run release_1_1c, which the
-same flow inputs built: its final database is byte-identical to
-release_1_1d's, and its GDS equal in every shape (`strmcmp`; the files differ
-only in their time stamps). runs/release_1_1.rst records the four builds of the
-release.
+**Status: release 1.2 is signed off.** Release 1.2 changes the hand-off views
+and their checks alone: early and late Liberty models checked against the flat
+layout on every port of both modes at SS and FF, a hand-off SDC that reads
+without this machine's tools, the IR results of the virus run as plain text,
+and the views committed in `views/`, which the sign-off run's `rebuilt` check
+compares with each build. Its build (run release_1_2, one `make signoff` in a
+clean checkout of a5ac70a with `build/` empty) ended in
+`SIGNOFF PASS greenstone_pf: 29 passed; not applicable: frozen, antenna, levels, faults, record`, with `rebuilt` judged, every own
+script passed, and the release run on that build's own database ended in
+`SIGNOFF PASS greenstone_pf: 30 passed; not applicable: frozen, antenna, levels, faults`. Its final database is
+byte-identical to release 1.1's (run release_1_1d) and its GDS equal in every
+shape (`strmcmp`). runs/release_1_2.rst records it.
 
-**Release 1.2 (hand-off views) is not built yet.** It changes the views and
-their checks alone: early and late Liberty models checked against the flat
-layout on every port, a hand-off SDC that reads without this machine's tools,
-the IR results as plain text, and the views committed in `views/`, which the
-sign-off run's `rebuilt` check compares with each build. Run views_1_2a built
-them on release_1_1d's database (runs/views_1_2a.rst), where every view check
-passes. One clean `make signoff` of the release commit has not run.
+Release 1.1 added register clock gating (107 gates in the RTL on 6,083 of
+6,625 flops) and took the standard cells' power under the power virus from
+15.37 to 7.70 mW; runs/release_1_1.rst records its four builds. Since release
+1.2 leaves the layout as it was, the figures below are those of both.
 
 ## Targets and results
 
-Figures are from run release_1_1d unless the row names another.
+Figures are from run release_1_2 unless the row names another; run
+release_1_1d's equal database (with run views_1_2a for the views) gave the same in every row.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_l2 setup | 1.111 ns at SS, 5% OCV, clock-gating checks included | WNS +30.0 ps at SS (an index hit into walker 5's `pair_forming`), TNS 0; shift +947.5 ps | release_1_1d |
-| hold, `func` and `shift` | no miss at any corner | +12.0 ps at SS, +10.3 ps at TT, +5.2 ps at FF, both modes | release_1_1d |
-| standard-cell power, virus | at most 10.8 mW at SS (30% below 15.38) | 7.70 mW (50% below release 1.0's 15.37) | release_1_1d, `make power-groups` |
-| power, virus | macros included | 31.04 mW at SS (23.34 mW in the macros, an estimate on their typical view) | release_1_1d |
-| power, training idle | none set | 14.58 mW at SS (2.64 mW in the standard cells) | release_1_1c, `make power-idle` |
-| register clock gating | full clock gating | 107 gates in the RTL on 6,083 of 6,625 flops (91.8%), 6,020 clock pins behind them after scan | release_1_1c, `make clock-report` |
-| hold buffers | a few per cent of instances | 571 (1.5%), 217 of them on scan hops; chains are stitched by clock branch | release_1_1d |
-| clk_l2 skew, every sink | at most 80 ps at SS and FF | 67.8 ps at SS, 57.1 ps at FF | release_1_1d, own check `make skew` |
-| clock slew | 60 ps at clock pins (TT), the SRAM's 320 ps at its clock pin | 51.0 ps at TT, no pin over | release_1_1d |
-| port skew | within 5% of the period of the mean arrival | 36.1 ps at SS (limit 55.6) | release_1_1d |
-| slew, capacitance, fanout | none over | none on signal nets | release_1_1d |
-| port buffers | every port | every port, scan ports included | release_1_1d |
+| clk_l2 setup | 1.111 ns at SS, 5% OCV, clock-gating checks included | WNS +30.0 ps at SS (an index hit into walker 5's `pair_forming`), TNS 0; shift +947.5 ps | release_1_2 |
+| hold, `func` and `shift` | no miss at any corner | +12.0 ps at SS, +10.3 ps at TT, +5.2 ps at FF, both modes | release_1_2 |
+| standard-cell power, virus | at most 10.8 mW at SS (30% below 15.38) | 7.70 mW (50% below release 1.0's 15.37) | release_1_2, `make power-groups` |
+| power, virus | macros included | 31.04 mW at SS (23.34 mW in the macros, an estimate on their typical view) | release_1_2 |
+| power, training idle | none set | 14.58 mW at SS (2.64 mW in the standard cells) | release_1_2, `make power-idle` |
+| register clock gating | full clock gating | 107 gates in the RTL on 6,083 of 6,625 flops (91.8%), 6,020 clock pins behind them after scan | release_1_2, `make clock-report` |
+| hold buffers | a few per cent of instances | 571 (1.5%), 217 of them on scan hops; chains are stitched by clock branch | release_1_2 |
+| clk_l2 skew, every sink | at most 80 ps at SS and FF | 67.8 ps at SS, 57.1 ps at FF | release_1_2, own check `make skew` |
+| clock slew | 60 ps at clock pins (TT), the SRAM's 320 ps at its clock pin | 51.0 ps at TT, no pin over | release_1_2 |
+| port skew | within 5% of the period of the mean arrival | 36.1 ps at SS (limit 55.6) | release_1_2 |
+| slew, capacitance, fanout | none over | none on signal nets | release_1_2 |
+| port buffers | every port | every port, scan ports included | release_1_2 |
 | training rate | at least 500 events per 1,000 cycles | 500 | bench test=workload |
 | prefetch port in the power virus | its peak, 666.7 per 1,000 cycles | 665.5, mean walk depth 16.05 | bench test=workload |
-| instances | about 50,000 | 37,251 (33,811 cells, 3,428 taps, 12 macros; fill aside) | release_1_1d |
-| outline | 5:1 to 6:1, long side east-west; die at most 25,520 um2 | core 350.7 x 64.0 um (5.48:1), die 355.0 x 68.3 um, 24,250 um2 | release_1_1d |
-| utilization | 54% | 55.6% routed, 53.9% placed | release_1_1d, own check `make utilization` |
-| SLVT share | at most 25% of instances | 0.56% (188 cells) | release_1_1d, own check `make slvt` |
-| routing | signals M1 to M7, no violation | 0 violations, no global-route overflow | release_1_1d |
-| static IR drop | 2.4% at the virus power, worst of eight bump offsets | 1.53% on VDD at 75/25 um and 1.48% on VSS at 25/25 um in our own check; 1.59% on VDD and 1.16% on VSS in sign-off at 75/25 um | release_1_1d, own check `make ir-offsets` |
-| scan | 16 chains, shift through every chain | 15 chains of 433 to 434 flops on clk_l2, ordered by clock branch, one of 63 on hclk; shift simulation passes | release_1_1d, own check `make scan-shift` |
+| instances | about 50,000 | 37,251 (33,811 cells, 3,428 taps, 12 macros; fill aside) | release_1_2 |
+| outline | 5:1 to 6:1, long side east-west; die at most 25,520 um2 | core 350.7 x 64.0 um (5.48:1), die 355.0 x 68.3 um, 24,250 um2 | release_1_2 |
+| utilization | 54% | 55.6% routed, 53.9% placed | release_1_2, own check `make utilization` |
+| SLVT share | at most 25% of instances | 0.56% (188 cells) | release_1_2, own check `make slvt` |
+| routing | signals M1 to M7, no violation | 0 violations, no global-route overflow | release_1_2 |
+| static IR drop | 2.4% at the virus power, worst of eight bump offsets | 1.53% on VDD at 75/25 um and 1.48% on VSS at 25/25 um in our own check; 1.59% on VDD and 1.16% on VSS in sign-off at 75/25 um | release_1_2, own check `make ir-offsets` |
+| scan | 16 chains, shift through every chain | 15 chains of 433 to 434 flops on clk_l2, ordered by clock branch, one of 63 on hclk; shift simulation passes | release_1_2, own check `make scan-shift` |
 | four-state reset | no unknown control output after reset | passes | own check `make four-state` |
 | mid-stream reset | every gated register clears | passes; fails as it must without the reset term of the filter pointer, index position, counter or configuration gate | own check `make reset-replay` |
-| DRC, LVS, equivalence, crossings, gate-level simulation | pass | pass | release_1_1d |
-| coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | release_1_1d |
-| mutants | 85% caught, 70% in control | 27 of 30, 19 of 20 in control | release_1_1d |
+| DRC, LVS, equivalence, crossings, gate-level simulation | pass | pass | release_1_2 |
+| coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | release_1_2 |
+| mutants | 85% caught, 70% in control | 27 of 30, 19 of 20 in control | release_1_2 |
+| timing models | hand-off views | early and late per mode and corner; model minus flat within 0.28 ps on every timed port of both modes at SS and FF (3 ps allowed) | release_1_2, own check `make views-compare` |
+| hand-off SDC | hand-off views | plain SDC; port slacks within 0.63 ps of the mode SDC as signed off (1 ps allowed) | release_1_2, own check `make handoff-sdc-check` |
+| abstract | hand-off views | outline, 243 signal pins and both supplies agree with the GDS | release_1_2, own check `make abstract-check` |
 
 The walker count is 6, the accepted value nearest the planned 50,000
 instances (trial synthesis in runs/place_w4.rst). The gating took the hold
@@ -80,19 +82,21 @@ IR drop, and doc/integration.rst what chip integration needs.
 
 ## Releases
 
-| figure | 1.0 (d5f5255, release_1_0) | 1.1 (123dc84, release_1_1d) |
-|---|---|---|
-| verdict of the whole run | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed |
-| release run (`--release`) | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
-| power at SS, virus | 38.74 mW | 31.04 mW |
-| standard cells alone | 15.37 mW | 7.70 mW |
-| setup WNS at SS | +38.6 ps | +30.0 ps |
-| hold, worst corner | +5.9 ps at FF | +5.2 ps at FF |
-| IR drop, own, worst offset | 1.47% (VDD) | 1.53% (VDD) |
-| instances, fill aside | 43,410 | 37,251 |
-| hold buffers | 404 | 571 |
-| flops behind RTL clock gates | none (SRAMs gated only) | 6,083 of 6,625 RTL flops |
-| die | 25,512 um2 | 24,250 um2 |
+| figure | 1.0 (d5f5255, release_1_0) | 1.1 (123dc84, release_1_1d) | 1.2 (a5ac70a, release_1_2) |
+|---|---|---|---|
+| verdict of the whole run | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
+| release run (`--release`) | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
+| power at SS, virus | 38.74 mW | 31.04 mW | 31.04 mW |
+| standard cells alone | 15.37 mW | 7.70 mW | 7.70 mW |
+| setup WNS at SS | +38.6 ps | +30.0 ps | +30.0 ps |
+| hold, worst corner | +5.9 ps at FF | +5.2 ps at FF | +5.2 ps at FF |
+| IR drop, own, worst offset | 1.47% (VDD) | 1.53% (VDD) | 1.53% (VDD) |
+| instances, fill aside | 43,410 | 37,251 | 37,251 |
+| hold buffers | 404 | 571 | 571 |
+| flops behind RTL clock gates | none (SRAMs gated only) | 6,083 of 6,625 RTL flops | 6,083 of 6,625 RTL flops |
+| die | 25,512 um2 | 24,250 um2 | 24,250 um2 |
+| `rebuilt` in the whole run | not applicable | not applicable | passed, 12 of 12 items |
+| model minus flat, worst of every port, both modes, SS and FF | late model only, sample ports at SS | late model only, 17 sample ports at SS | 0.28 ps (hold on the early model, setup on the late) |
 
 Release 1.0 is commit d5f5255. Its run record is runs/release_1_0.rst. To
 build it, check out d5f5255 with `build/` empty and run `make signoff`. It
@@ -104,20 +108,28 @@ empty and run `make signoff`; then run
 for the release verdict. Run release_1_1d ran that `make signoff`, with the
 Makefile's thread counts (8 for the flow, 8 for the sign-off run), in 2 hours
 36 minutes to the end of the own checks; its release run ran on release_1_1c's
-equal database (see the status above). runs/release_1_1.rst records it with the three builds
+equal database. runs/release_1_1.rst records it with the three builds
 before it: release_1_1 (clock slew and IR feed points failed), release_1_1b
 (the tree-stage repair of the clock slew) and release_1_1c (the scan chains
 by clock branch).
 
+Release 1.2 is commit a5ac70a and changes the hand-off views alone: its
+layout is release 1.1's, byte for byte. To build it, check out a5ac70a with
+`build/` empty and run `make signoff`, then
+`signoff run signoff/greenstone_pf.toml --release --out build/signoff/release`
+in the same checkout. Run release_1_2 did both, the `make signoff` in
+2 hours 30 minutes at the Makefile's thread counts. runs/release_1_2.rst records it.
+
 Each release hands over, under `build/views/` after `make signoff`: the filled
 GDS with the SRAMs merged, a LEF abstract, Liberty timing models for `func`
-and `shift` at SS and FF, the netlist with and without physical cells, SPEF of
-the kit's single RC set and the SDC of each mode, with doc/integration.rst and
-doc/power.rst. From release 1.2 the LEF, the netlist without physical cells,
-the SDCs, the early and late models and the IR report are committed in
-`views/` (from run views_1_2a, on release_1_1d's database). The release 1.2
-build must rebuild them exactly, and its final database must equal release
-1.1's byte for byte.
+and `shift` at SS and FF (from release 1.2 an early and a late one each), the
+netlist with and without physical cells, SPEF of the kit's single RC set and
+the SDC of each mode (from release 1.2 a stand-alone one), with
+doc/integration.rst and doc/power.rst. From release 1.2 the LEF, the netlist
+without physical cells, the SDCs, the early and late models and the IR report
+are committed in `views/` (9,498,368 bytes), and each build's sign-off run compares them
+with the ones it has just built. The GDS (60.5 MB) and SPEF (61.7 MB) are left
+out for size; runs/release_1_2.rst gives their sizes and the GDS checksum.
 
 ## Building and testing
 
