@@ -17,8 +17,8 @@ stages=(synth floorplan place resize cts route final)
 inputs() {
     case $1 in
         synth) echo rtl/*.sv flow/config.mk constraints/greenstone_pf_func.sdc ;;
-        floorplan) echo flow/scripts/{floorplan_outline,cell_area,scan_common,scan_swap,macro_placement,power_grid}.tcl ;;
-        place) echo flow/scripts/{pin_placement,post_global_place,scan_stitch,place_checks,place_report,place_image}.tcl ;;
+        floorplan) echo flow/scripts/{floorplan_outline,cell_area,spare_cells,scan_common,scan_swap,macro_placement,power_grid}.tcl ;;
+        place) echo flow/scripts/{pin_placement,post_global_place,scan_stitch,spare_insert,place_checks,place_report,place_image}.tcl ;;
         resize) echo flow/scripts/{resized_report,pre_detail_place}.tcl ;;
         cts) echo flow/scripts/{pre_cts,clock_trunk,post_cts,leaf_pull,skew_trim,shift_hold}.tcl constraints/greenstone_pf_shift.sdc ;;
         route) echo flow/scripts/{pre_global_route,post_global_route}.tcl ;;

@@ -13,6 +13,8 @@ def group(instance, cell):
     if cell.startswith("ICG"):
         return "clock gates"
     base = instance.rsplit("/", 1)[-1]
+    if base.startswith("spare_"):
+        return "spare cells (spare_*)"
     if base.startswith("clkload"):
         return "dummy loads (clkload*)"
     if base.startswith("clkbuf"):
@@ -30,6 +32,7 @@ order = [
     "dummy loads (clkload*)",
     "tree delay buffers (delaybuf*)",
     "clock gates",
+    "spare cells (spare_*)",
     "combinational, repair, taps, fill",
     "macros (Liberty)",
 ]

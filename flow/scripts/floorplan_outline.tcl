@@ -1,6 +1,7 @@
 # Core and die outline from the synthesized area
 
 source [file join [file dirname [info script]] cell_area.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 set block [ord::get_db_block]
 set size [greenstone_cell_area $block]
@@ -18,8 +19,10 @@ set dbu [$block getDbUnitsPerMicron]
 set site_width [expr { double([$site getWidth]) / $dbu }]
 set row_height [expr { double([$site getHeight]) / $dbu }]
 
-# Scan flops and the macros' LEF area at the planned utilization, long side east-west
-set core_area [expr { ([dict get $size scan_area] + [dict get $size macro_area]) / $utilization }]
+# Scan flops, spare cells and the macros' LEF area at the planned utilization,
+# long side east-west
+set spare_area [greenstone_spare_area [ord::get_db]]
+set core_area [expr { ([dict get $size scan_area] + $spare_area + [dict get $size macro_area]) / $utilization }]
 set core_width [expr { ceil(sqrt($core_area * $aspect) / $site_width) * $site_width }]
 set core_height [expr { ceil($core_area / $core_width / $row_height) * $row_height }]
 
@@ -41,7 +44,7 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin $core_right $
 set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr { $core_right + $margin }] [expr { $core_top + $margin }]]
 
 puts "Outline: [dict get $size cells] cells, [dict get $size flops] flops, [dict get $size macros] macros"
-puts [format "Outline: cell area %.1f um2 (%.1f as scan flops), macros %.1f um2" \
-  [dict get $size cell_area] [dict get $size scan_area] [dict get $size macro_area]]
+puts [format "Outline: cell area %.1f um2 (%.1f as scan flops), spares %.1f um2, macros %.1f um2" \
+  [dict get $size cell_area] [dict get $size scan_area] $spare_area [dict get $size macro_area]]
 puts [format "Outline: core %.3f x %.3f um (%.2f:1), die %s" $core_width $core_height \
   [expr { $core_width / $core_height }] $::env(DIE_AREA)]

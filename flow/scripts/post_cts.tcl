@@ -1,4 +1,10 @@
-# After the tree: port budgets against the built tree, then timing repair
+# After the tree: spare flops held, port budgets against the built tree, then timing repair
+
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
 
 # The SDC counts port budgets from the mean clock arrival once the tree is
 # built, so it is read again here. SDC_FILE is no longer set at this stage.
