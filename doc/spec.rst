@@ -71,12 +71,23 @@ index table                       256 sets x 4   one way per ``fakeram7_256x32``
 index entry                       32 bits        valid, tag (8), head (11), epoch (12)
 history ring                      2,048 entries  eight ``fakeram_256x64``, 256 rows each
 history entry                     64 bits        line address (46), link (11), epoch (7)
-walkers                           ``WALKERS``    planned 4, accepted 3 to 6
+walkers                           6              ``WALKERS``, accepted 3 to 6
 walk depth                        1 to 16        links followed at most
 prefetch degree                   1 to 4         prefetches per matched walk at most
 recent-prefetch filter            32 entries     FIFO replacement, 46-bit compare
 issue queue                       16 entries     FIFO
+instances                         about 38,000   planned size of the laid-out block, see below
 ================================  =============  ===========================================
+
+The block is built with six walkers, the top of the accepted range, which
+came nearest the plan's first estimate of about 50,000 instances in the trial
+synthesis of run place_w4. That estimate came before synthesis and does not
+hold. At six walkers the RTL synthesizes to 32,197 cells, and the layout adds
+about 3,440 tap cells, about 1,600 clock, repair and hold cells, the 792 spare
+cells and the 12 macros, so the planned size is about 38,000 instances.
+Release 1.0 had 43,410, because every held register then had its own hold
+multiplexer and most scan hops needed hold buffers, and the clock
+gating and branch-ordered chains of release 1.1 removed both.
 
 Bit layouts, most significant first: an index entry is
 ``{valid, tag[7:0], head[10:0], epoch[11:0]}`` and a history entry is
@@ -514,21 +525,24 @@ east                       none
 =========================  ======================================================
 
 The core size follows from the synthesised area with flops counted as scan
-flops. Macro area is 7,022 um2 (eight 16.72 x 42 um and four 8.36 x 42 um).
-At the release 1.1 RTL synthesis gives 32,197 cells of 4,566.9 um2, or
-5,049.9 um2 with every flop counted as its SDFHx1 scan twin. The outline at 54%
+flops, plus the spare cells (see Spare cells). Macro area is 7,022 um2 (eight
+16.72 x 42 um and four 8.36 x 42 um). At the release 1.1 RTL synthesis gives
+32,197 cells of 4,566.9 um2, or 5,049.9 um2 with every flop counted as its
+SDFHx1 scan twin, and the spares take 99.7 um2. The outline at 54%
 utilization and an aspect of 5.5 follows from that:
 
-* core area (5,049.9 + 7,022.4) / 0.54 = 22,356.1 um2;
-* width sqrt(22,356.1 x 5.5) = 350.65 um, rounded up to the 0.054 um site,
-  350.676 um;
-* height 22,356.1 / 350.676 = 63.75 um, rounded up to the 0.27 um row,
-  63.990 um (237 rows), so the core is 350.676 x 63.990 um (5.48:1);
-* die 354.996 x 68.310 um (24,250 um2), with 2.16 um between core and die on
+* core area (5,049.9 + 99.7 + 7,022.4) / 0.54 = 22,540.7 um2;
+* width sqrt(22,540.7 x 5.5) = 352.10 um, rounded up to the 0.054 um site,
+  352.134 um;
+* height 22,540.7 / 352.134 = 64.01 um, rounded up to the 0.27 um row,
+  64.260 um (238 rows), so the core is 352.134 x 64.260 um (5.48:1);
+* die 356.454 x 68.580 um (24,446 um2), with 2.16 um between core and die on
   every side.
 
-Release 1.0 had 39,800 cells of 5,252.4 um2 (5,734.8 um2 as scan flops), a
-core of 360.504 x 65.610 um and a die of 364.824 x 69.930 um by the same rule.
+Releases 1.1 and 1.2 had no spares and a core of 350.676 x 63.990 um (die
+354.996 x 68.310 um). Release 1.0 had 39,800 cells of 5,252.4 um2 (5,734.8 um2
+as scan flops), a core of 360.504 x 65.610 um and a die of 364.824 x 69.930 um
+by the same rule.
 
 Signal routing uses M1 to M7. M8 and M9 carry power only.
 

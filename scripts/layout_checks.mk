@@ -29,6 +29,10 @@ UTILIZATION_TOLERANCE ?= 3
 SLVT_ODB ?= $(LAYOUT_ODB)
 SLVT_LIMIT ?= 25
 
+# Spare cells
+SPARES_ODB ?= $(LAYOUT_ODB)
+SPARES_DISTANCE_UM ?= 60
+
 # IR drop
 # 0.63 V is the SS supply, the corner of the power run.
 IR_ODB ?= $(LAYOUT_ODB)
@@ -47,7 +51,7 @@ define layout_run
 	@echo "== $(1)"
 	@env $(4) openroad -exit -no_init -threads $(LAYOUT_THREADS) $(LAYOUT_ROOT)/scripts/$(2) \
 	  > $(LAYOUT_WORK)/$(1).log 2>&1; status=$$?; \
-	grep -E '^(corner|database|parasitics|sinks|latency|SRAM|clock gates|earliest|latest|skew|core|cell|tap|macro|fill|utilization|target|left out|most|SLVT|limit|grid|power|die|offset|worst|unfed|picture|FIGURE|ERROR)|^  | (PASS|FAIL)$$' \
+	grep -E '^(corner|database|parasitics|sinks|latency|SRAM|clock gates|earliest|latest|skew|core|cell|tap|macro|fill|utilization|target|left out|most|SLVT|limit|grid|power|die|offset|worst|unfed|picture|registers|ties|spares|cluster|edited|FIGURE|ERROR)|^  | (PASS|FAIL)$$' \
 	  $(LAYOUT_WORK)/$(1).log | grep -v -e '^\[' -e '^  DFFHQN' ; \
 	verdict=$$(tail -n 1 $(LAYOUT_WORK)/$(1).log); \
 	if [ "$(5)" = PASS ]; then \
@@ -58,7 +62,7 @@ define layout_run
 	fi
 endef
 
-.PHONY: layout-checks skew skew-ss skew-ff utilization slvt ir-offsets skew-bad utilization-bad slvt-bad ir-offsets-bad
+.PHONY: layout-checks skew skew-ss skew-ff utilization slvt ir-offsets skew-bad utilization-bad slvt-bad ir-offsets-bad check-spares check-spares-bad
 
 layout-checks: skew utilization slvt ir-offsets
 
@@ -79,6 +83,9 @@ slvt:
 ir-offsets:
 	$(call layout_run,ir_offsets,check_ir_offsets.tcl,IR_OFFSETS,$(IR_SETTINGS) IR_OUT=$(LAYOUT_WORK)/ir_offsets IR_MAP_PNG=$(LAYOUT_WORK)/ir_offsets/worst.png,PASS)
 
+check-spares:
+	$(call layout_run,spares,check_spares.tcl,SPARES,SPARES_ODB=$(SPARES_ODB) SPARES_DISTANCE_UM=$(SPARES_DISTANCE_UM),PASS)
+
 # Bad cases
 skew-bad:
 	$(call layout_run,skew_bad,check_skew.tcl,SKEW,$(SKEW_SETTINGS) SKEW_CORNER=SS SKEW_LIBS="$(LAYOUT_SLOW_LIBS)" $(shell grep -v '^#' $(LAYOUT_CASES)/skew_tight_limit.env),FAIL)
@@ -95,6 +102,10 @@ slvt-bad:
 ir-offsets-bad:
 	$(call layout_run,ir_offsets_bad_limit,check_ir_offsets.tcl,IR_OFFSETS,$(IR_SETTINGS) IR_OUT=$(LAYOUT_WORK)/ir_offsets_bad_limit $(shell grep -v '^#' $(LAYOUT_CASES)/ir_tight_limit.env),FAIL)
 	$(call layout_run,ir_offsets_bad_bumps,check_ir_offsets.tcl,IR_OFFSETS,$(IR_SETTINGS) IR_OUT=$(LAYOUT_WORK)/ir_offsets_bad_bumps $(shell grep -v '^#' $(LAYOUT_CASES)/ir_sparse_bumps.env),FAIL)
+
+check-spares-bad:
+	$(call layout_run,spares_bad_limit,check_spares.tcl,SPARES,SPARES_ODB=$(SPARES_ODB) $(shell grep -v '^#' $(LAYOUT_CASES)/spares_tight_limit.env),FAIL)
+	$(call layout_run,spares_bad_removed,check_spares.tcl,SPARES,SPARES_ODB=$(SPARES_ODB) SPARES_DISTANCE_UM=$(SPARES_DISTANCE_UM) SPARES_EDIT=$(LAYOUT_CASES)/spares_removed.tcl,FAIL)
 
 # Sign-off IR sources at the worst offset of the last ir-offsets run
 .PHONY: ir-sources

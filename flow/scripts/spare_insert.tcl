@@ -138,19 +138,24 @@ foreach { cluster clock prefixes } $::greenstone_spare_clusters {
     incr x $width
   }
 
-  # Held from resizing, buffering and removal
-  # The flops are freed for the tree builder, which must connect their clock
-  # pins to its leaves, and held again after it.
-  foreach inst $cells {
-    if { ![[$inst getMaster] isSequential] } {
-      $inst setDoNotTouch 1
-    }
-  }
-  foreach tie $::greenstone_spare_ties {
-    $spare_tie_net($tie) setDoNotTouch 1
-  }
   puts $report [format "%-10s %-7s %9d %9.3f %9.3f  %s" $cluster $clock [llength $registers] \
     [expr { double($anchor_x) / $dbu }] [expr { double($anchor_y) / $dbu }] [$anchor getName]]
 }
 close $report
+
+# Held from resizing, buffering and removal
+# global_connect passes over dont_touch cells, so the supplies come first.
+# The flops are freed for the tree builder, which must connect their clock
+# pins to its leaves, and held again after it.
+global_connect
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] && ![[$inst getMaster] isSequential] } {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if { [string match spare_*_tie_* [$net getName]] } {
+    $net setDoNotTouch 1
+  }
+}
 puts "Spare cells: $inserted in [expr { [llength $::greenstone_spare_clusters] / 3 }] clusters"
