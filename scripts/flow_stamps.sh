@@ -20,7 +20,7 @@ inputs() {
         floorplan) echo flow/scripts/{floorplan_outline,cell_area,spare_cells,scan_common,scan_swap,macro_placement,power_grid}.tcl ;;
         place) echo flow/scripts/{pin_placement,post_global_place,scan_stitch,spare_insert,place_checks,place_report,place_image}.tcl ;;
         resize) echo flow/scripts/{resized_report,pre_detail_place}.tcl ;;
-        cts) echo flow/scripts/{pre_cts,clock_trunk,post_cts,leaf_pull,skew_trim,shift_hold}.tcl constraints/greenstone_pf_shift.sdc ;;
+        cts) echo flow/scripts/{pre_cts,spare_clock,clock_trunk,post_cts,leaf_pull,skew_trim,shift_hold}.tcl constraints/greenstone_pf_shift.sdc ;;
         route) echo flow/scripts/{pre_global_route,post_global_route}.tcl ;;
         final) echo flow/scripts/{pre_final_report,place_image}.tcl ;;
     esac

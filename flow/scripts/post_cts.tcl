@@ -1,5 +1,7 @@
-# After the tree: spare flops held, port budgets against the built tree, then timing repair
+# After the tree: spare flops on the tree and held, port budgets against the built tree, then timing repair
 
+source [file join [file dirname [info script]] spare_clock.tcl]
+greenstone_spare_clock_attach [ord::get_db_block]
 foreach inst [[ord::get_db_block] getInsts] {
   if { [string match spare_* [$inst getName]] } {
     $inst setDoNotTouch 1

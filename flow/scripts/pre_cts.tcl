@@ -1,11 +1,14 @@
-# Before the tree: SRAM clock gates, clock wire estimate, then the tree builder's roots
+# Before the tree: spare flops off the clock, SRAM clock gates, clock wire estimate, then the tree builder's roots
+
+set block [ord::get_db_block]
+source [file join [file dirname [info script]] spare_clock.tcl]
+greenstone_spare_clock_release $block
 
 # SRAM clock gates
 # Each gate drives only its SRAM's clock pin, which loads it with 25 fF: an
 # ICGx1 reaches that pin at about 400 ps, over the 320 ps limit, and an ICGx5
 # in LVT at about 80 ps. The gate is also moved into the channel on the pin,
 # so that its output wire stays a few microns long.
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set gate_master [[ord::get_db] findMaster $::env(GREENSTONE_SRAM_GATE_CELL)]
 set gate_clearance [expr { round($::env(GREENSTONE_SRAM_GATE_CLEARANCE) * $dbu) }]
