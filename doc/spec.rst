@@ -607,6 +607,116 @@ and 0.6 mW for each 256x32 macro on top of their Liberty power.
 
 SLVT cells are at most 25% of instances.
 
+Spare cells
+-----------
+
+The chip carries 128 copies of this block, so a logic fix found after
+tape-out must be made in the metal masks alone. The base layer therefore
+holds clusters of unused cells that such a fix can wire up. A control fix
+usually adds a qualifying term to an enable or a state bit, delays a
+condition by a cycle, or compares a few bits: that takes a flop with the
+block's synchronous reset, a few two- and three-input gates, an AOI or OAI, a
+2:1 multiplexer, an XOR or XNOR, and inverters and buffers. Each cluster holds
+enough for one such fix of about 20 gates and up to four flops:
+
+=======  ========================  =====  ==========================================
+kind     cell                      count  use
+=======  ========================  =====  ==========================================
+dff      ``DFFHQNx1_ASAP7_75t_L``  4      state bit, delayed condition
+nand2    ``NAND2x1_ASAP7_75t_R``   4      enables, decodes
+nor2     ``NOR2x1_ASAP7_75t_R``    4      enables, synchronous reset (with ``inv``)
+and2     ``AND2x2_ASAP7_75t_R``    2      synchronous reset on a flop's D
+or2      ``OR2x2_ASAP7_75t_R``     2      sticky flags
+nand3    ``NAND3x1_ASAP7_75t_R``   2      three-term decodes
+nor3     ``NOR3x1_ASAP7_75t_R``    2      three-term decodes
+aoi21    ``AOI21x1_ASAP7_75t_R``   2      set and clear of a state bit
+oai21    ``OAI21x1_ASAP7_75t_R``   2      set and clear of a state bit
+aoi22    ``AOI22x1_ASAP7_75t_R``   2      two-way selects
+oai22    ``OAI22x1_ASAP7_75t_R``   2      two-way selects
+mux2     ``AO22x1_ASAP7_75t_R``    4      2:1 multiplexer with an ``inv`` on the select
+xor2     ``XOR2x1_ASAP7_75t_R``    2      compares
+xnor2    ``XNOR2x1_ASAP7_75t_R``   2      compares
+inv      ``INVx1_ASAP7_75t_R``     4      polarity, the flop's QN
+buf      ``BUFx2_ASAP7_75t_R``     2      a long hop to the fixed register
+=======  ========================  =====  ==========================================
+
+ASAP7 has no multiplexer cell, and synthesis builds each 2:1 multiplexer from
+an ``AO22`` and an inverter, so the multiplexer spares are ``AO22x1``. The
+gates are RVT, which leaks a tenth of LVT at SS and is fast enough for a
+control path of a few gates. The flops are LVT like every other flop of the
+block, so that a spare flop has the clock-to-output that its neighbours'
+paths were closed with. Each cluster also has two ``TIELOx1_ASAP7_75t_R``
+cells, one for the flops' data inputs and one for the gates' inputs, so 44
+cells a cluster.
+
+There is one cluster in every region of the data flow that holds control
+logic, 18 in all:
+
+=========  ======  ===============================================
+cluster    clock   region (instances)
+=========  ======  ===============================================
+intake     clk_l2  ``u_train/u_intake``
+index      clk_l2  ``u_train/u_index`` (lookup, resolve and insert)
+pair0..3   clk_l2  the bank arbiters of history pairs 0 to 3 (``g_bank[2p]`` and ``g_bank[2p+1]``)
+walker0..5 clk_l2  ``u_train/g_walker[w].u_walker``
+replay     clk_l2  ``u_replay``
+filter     clk_l2  ``u_filter``
+queue      clk_l2  ``u_issue_queue``
+registers  clk_l2  ``u_registers``
+bridge     clk_l2  ``u_ahb_target`` (bridge, clk_l2 side)
+bridge_h   hclk    ``u_ahb_slave`` (bridge, hclk side)
+=========  ======  ===============================================
+
+The clusters are placed by query, not by coordinates. After global placement
+the flow collects the registers of each region by instance name (clock gates
+aside), takes the median of their x and of their y, and anchors the cluster
+on the region's register nearest that point, which always lies in a row that
+the region's logic uses. The cluster's cells fill rows of 5.4 um centred on
+the anchor, and legalization then places them with the rest of the logic.
+The anchors and register counts of a build are in the placement stage's
+report ``3_3_spare_clusters.rpt``.
+
+A control register is a flop with a synchronous reset (valid bits, states,
+pointers, counters and the bridge's handshake), which synthesis names
+``*$_SDFF*``. Every control register has an unused spare of every kind within
+70 um, measured as the Manhattan distance between cell centres. At SS a
+wire of that length costs about 65 ps (the link-step budget takes 150 ps for
+160 um), which a control path of a fix can afford. The flow's check
+``make check-spares`` measures it on the final database.
+
+Every spare input is tied low through the cluster's tie cells, and every
+output is left open. The flow marks each spare and each tie net
+``dont_touch`` as it inserts them, so that no repair step resizes, buffers or
+removes them. The flops are the exception until the clock tree is built,
+because the tree builder must connect their clock pins to its leaves and
+refuses a ``dont_touch`` sink. They are marked right after it.
+
+Each spare flop sits on a leaf of its domain's free clock tree from the
+start, with its D input tied low. An ECO then rewires only D and QN, and the
+clock tree, its skew and its hold figures stay as signed off. The cost is
+72 more clock sinks (about 1% of the tree's sinks) and their internal clock
+power, which the power figures of the release include. Tied off instead, the
+flops would cost no clock power, but every ECO that used one would add a
+sink to a routed leaf. That leaf's load rises by the pin and its wire (about
+1 fF, a few ps later at its registers), so the skew and hold figures of that
+leaf would have to be signed off again, and the base would carry unclocked
+registers. A spare flop takes the synchronous reset of its neighbours from
+the nearest branch of the reset net, through a spare ``and2`` (or an ``aoi21``
+when the fix needs a set as well). The spares stay off the scan chains,
+since a spare joined to a chain would change the chain's order and length
+in every ECO. A fix that uses a spare flop therefore adds one flop that the
+chains do not reach.
+
+Spare instances are named ``spare_<cluster>_<kind>_<index>`` (for example
+``spare_walker3_nand2_1``), the tie cells ``spare_<cluster>_tielo_flops`` and
+``spare_<cluster>_tielo_gates``, and the tie nets
+``spare_<cluster>_tie_flops`` and ``spare_<cluster>_tie_gates``. The names
+stand in the netlist and in the hand-off views.
+
+The 792 spare instances (756 spares and 36 tie cells) take 99.7 um2, which
+is about SPARE_SHARE% of the standard-cell area of the release. The outline counts them with
+the synthesized cells at 54% utilization (see Floorplan).
+
 RTL freeze
 ----------
 

@@ -1,4 +1,4 @@
-# Layout checks of our own: clk_l2 skew, utilization, SLVT share, IR drop at each bump offset
+# Layout checks of our own: clk_l2 skew, utilization, SLVT share, spare distances, IR drop at each bump offset
 
 LAYOUT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 LAYOUT_WORK = $(LAYOUT_ROOT)/build/layoutcheck
@@ -31,7 +31,7 @@ SLVT_LIMIT ?= 25
 
 # Spare cells
 SPARES_ODB ?= $(LAYOUT_ODB)
-SPARES_DISTANCE_UM ?= 60
+SPARES_DISTANCE_UM ?= 70
 
 # IR drop
 # 0.63 V is the SS supply, the corner of the power run.

@@ -24,7 +24,7 @@ check() {
         failures+=("$name")
         echo "== $name: FAIL"
     fi
-    grep -E "PASS$|FAIL$|^(skew|worst|utilization|SLVT|chain|views)" "$log_dir/$name.log" | tail -n 25 | sed 's/^/   > /'
+    grep -E "PASS$|FAIL$|^(skew|worst|utilization|SLVT|chain|views|spares)" "$log_dir/$name.log" | tail -n 25 | sed 's/^/   > /'
 }
 
 # Hand-off views first, so that the whole run compares the committed ones
@@ -40,6 +40,7 @@ check four_state make four-state
 check skew make skew
 check utilization make utilization
 check slvt make slvt
+check spares make check-spares
 check ir_offsets make ir-offsets
 
 # Hand-off views read back

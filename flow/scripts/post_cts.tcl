@@ -1,12 +1,7 @@
-# After the tree: spare flops on the tree and held, port budgets against the built tree, then timing repair
+# After the tree: spare flops on the tree, port budgets against the built tree, timing repair, then the spare flops held
 
 source [file join [file dirname [info script]] spare_clock.tcl]
 greenstone_spare_clock_attach [ord::get_db_block]
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [string match spare_* [$inst getName]] } {
-    $inst setDoNotTouch 1
-  }
-}
 
 # The SDC counts port budgets from the mean clock arrival once the tree is
 # built, so it is read again here. SDC_FILE is no longer set at this stage.
@@ -33,3 +28,10 @@ check_placement -verbose
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# The leaf split moves sinks between nets, so the spare flops are held last.
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
