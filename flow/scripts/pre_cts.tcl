@@ -83,7 +83,13 @@ if { $::env(GREENSTONE_CLOCK_TRUNK) } {
   # into the gate's place in the tree above, so that gated and free flops are
   # balanced. The net behind each SRAM gate has one sink and gets no tree, so
   # the gate drives its SRAM directly.
+  # With the spare cells the core is 1.5 um wider, the gate tree's first
+  # segment grew from 56 to 58 um, and the builder gave every gate path a
+  # fifth buffer: the gated branches came 64 ps late and the skew trim then
+  # buffered 525 leaf nets and still left 82 ps. A buffer every 70 um keeps
+  # four levels (trim spread 50.0 ps with 198 buffers).
   set ::env(CTS_ARGS) [list -sink_clustering_enable \
+    -distance_between_buffers 70 \
     -buf_list $::env(CTS_BUF_LIST) \
     -root_buf $::env(GREENSTONE_TRUNK_CELL) \
     {*}$::env(GREENSTONE_CTS_EXTRA)]
