@@ -12,9 +12,9 @@ proc greenstone_spare_flops { block } {
   return $flops
 }
 
-# Clusters of spare flops pulled the tree builder's free tree out to them:
-# its latest sink came 64 ps later and the skew trim then buffered 525 leaf
-# nets. So the tree is built without them.
+# The tree builder gets the block's own registers alone. Each spare flop then
+# joins an existing leaf, so the spares add a pin and a short wire to a few
+# leaves and leave the tree's clustering as it is without them.
 proc greenstone_spare_clock_release { block } {
   set released 0
   foreach inst [greenstone_spare_flops $block] {
