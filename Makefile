@@ -15,6 +15,8 @@ all: place
 -include scripts/handoff_sdc.mk
 -include scripts/handoff_checks.mk
 -include scripts/reset_replay.mk
+-include flow/eco_metal.mk
+-include eco/eco.mk
 
 # Function
 lock:
