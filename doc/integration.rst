@@ -330,6 +330,47 @@ no signal track. M5 to M7 keep their straps at 5.4 and 10.8 um, since each
 strap there is paid in signal tracks in all 128 copies and the drop no longer
 needs them.
 
+Metal-only fixes
+----------------
+
+A logic fix found after tape-out is made in the metal masks alone, so all 128
+copies keep their base layers. The block carries 18 clusters of spare cells
+for this (specification, section Spare cells): every register with a
+synchronous reset has an unused spare of every kind within 70 um. One cluster
+holds 42 spares (four flops, 38 gates of 16 kinds), which is enough for a fix
+of about 20 gates and up to four flops, and a larger fix takes spares from the
+neighbouring clusters as long as each lies within reach of the registers it
+serves. A fix that needs more of one kind than the clusters within reach hold,
+or a cell in a place where no spare stands, cannot be made in metal and needs
+a new base.
+
+A fix is a folder under ``eco/`` that holds:
+
+* the RTL change as a patch (``rtl.patch``), and the testbench and reference
+  model change that sees it (``bench.patch``);
+* ``cells.eco``, the rewiring, in lines of four kinds: ``use NAME KIND NEAR``
+  takes the nearest free spare of a kind to an instance, ``net NAME`` makes a
+  net, ``connect CELL PIN NET`` moves a pin onto a net, and ``cell`` adds a
+  cell, which is a change of the base and is refused unless
+  ``ECO_METAL_ALLOW_BASE_CHANGE=1`` is given.
+
+The project's own ``rtl/``, ``tb/`` and ``model/`` stay as released.
+
+``make eco-fix ECO_FIX=NAME`` copies the project without ``build/``, applies
+the patches to the copy, puts the released database in the copy's base,
+synthesizes the patched RTL, and runs ``make eco-metal`` there. That stage
+reads the released database, applies ``cells.eco``, takes the wires off the
+nets whose connections change, routes those nets alone while every other net
+stays as released, and writes a database, GDS, netlist and SPEF in a flow
+variant of its own (``metal``). It adds, moves, resizes and removes no cell,
+fill included, and stops if the base differs. The sign-off configuration
+``signoff/greenstone_pf_metal.toml`` then judges the copy with ``[frozen]``
+against the released database (ports, placement, base layers, pins, pin order
+and outline kept) and equivalence against the patched RTL:
+``signoff run signoff/greenstone_pf_metal.toml --only
+frozen,equiv,rtl,gatesim,timing,routing,drc,lvs``. ``make eco-metal-views``
+writes the hand-off views of the fixed block.
+
 Known limitations
 -----------------
 

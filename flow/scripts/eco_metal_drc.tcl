@@ -11,6 +11,12 @@ set channel [open $::env(RESULTS_DIR)/6_eco_metal_nets.txt]
 set names [read -nonewline $channel]
 close $channel
 
+# A patch that only takes spares routes nothing
+if {[llength $names] == 0} {
+  puts "ECO_METAL drc_markers 0 in_release 0 within_one_net 0, no net rerouted"
+  exit
+}
+
 # Box of the nets' pins, widened by 5 um
 set margin [expr {5 * $microns}]
 set box {}
