@@ -231,18 +231,24 @@ proc arrivals {mode corner libraries sdc} {
     fail "the arrival session of $mode at $corner ended without its verdict, see $log"
   }
 
-  # {clock {pin picoseconds}}
+  # {clock {pin {early late}}} in picoseconds
   set found {}
   set channel [open $output]
   while {[gets $channel line] >= 0} {
-    lassign [split $line \t] clock pin time
-    dict set found $clock $pin $time
+    lassign [split $line \t] clock pin early late
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+      fail "$output has a line without its early and late arrival: $line"
+    }
+    dict set found $clock $pin [list $early $late]
   }
   close $channel
   return $found
 }
 
 # The pin nearest the mean at both corners: {pin worst_offset {corner {mean pin_arrival registers}}}
+# Setup reads a pin's late arrival and hold its early one, and a pin behind a
+# clock gate spreads the two further apart than a free one, so both must lie
+# near their means. The arrival shown is midway between the two.
 proc nearest {clock measured} {
   set means {}
   foreach corner {SS FF} {
@@ -250,15 +256,19 @@ proc nearest {clock measured} {
       fail "$clock reaches no register at $corner"
     }
     set times [dict values [dict get $measured $corner $clock]]
-    dict set means $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set early [tcl::mathop::+ {*}[lmap time $times {lindex $time 0}]]
+    set late [tcl::mathop::+ {*}[lmap time $times {lindex $time 1}]]
+    dict set means $corner [list [expr {$early / [llength $times]}] [expr {$late / [llength $times]}]]
   }
   set best {}
   foreach pin [lsort [dict keys [dict get $measured SS $clock]]] {
     if {![dict exists $measured FF $clock $pin]} continue
     set offset 0.0
     foreach corner {SS FF} {
-      set away [expr {abs([dict get $measured $corner $clock $pin] - [dict get $means $corner])}]
-      set offset [expr {max($offset, $away)}]
+      foreach side {0 1} {
+        set away [expr {abs([lindex [dict get $measured $corner $clock $pin] $side] - [lindex [dict get $means $corner] $side])}]
+        set offset [expr {max($offset, $away)}]
+      }
     }
     if {$best eq "" || $offset < [lindex $best 1]} {
       set best [list $pin $offset]
@@ -269,8 +279,10 @@ proc nearest {clock measured} {
   }
   set figures {}
   foreach corner {SS FF} {
-    dict set figures $corner [list [dict get $means $corner] \
-      [dict get $measured $corner $clock [lindex $best 0]] [dict size [dict get $measured $corner $clock]]]
+    lassign [dict get $means $corner] mean_early mean_late
+    lassign [dict get $measured $corner $clock [lindex $best 0]] pin_early pin_late
+    dict set figures $corner [list [expr {($mean_early + $mean_late) / 2}] [expr {($pin_early + $pin_late) / 2}] \
+      [dict size [dict get $measured $corner $clock]]]
   }
   return [list {*}$best $figures]
 }
@@ -321,7 +333,7 @@ foreach mode $modes {
     set note [list \
       "# Budgets on $clock count from the clock at the port registers, taken as the" \
       "# mean arrival over the $clock registers. The reference pin is the register" \
-      "# clock pin nearest that mean at both corners." \
+      "# clock pin whose early and late arrivals lie nearest their means at both corners." \
       "#   corner  registers  mean (ps)  reference pin (ps)"]
     dict for {corner figure} $figures {
       lassign $figure mean arrival count

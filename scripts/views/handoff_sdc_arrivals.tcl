@@ -26,8 +26,8 @@ report_worst_slack -max -digits 3
 
 # Register clock pins
 # The SRAMs are left out, and so are the clock gates, which are no registers
-# to OpenSTA. Each pin's arrival is midway between its early and late rise
-# from the clock's rising edge. A register clocked through an inversion is
+# to OpenSTA. Each pin's early and late rise from the clock's rising edge
+# are written. A register clocked through an inversion is
 # not handled and stops the run.
 set output [open $::env(HANDOFF_ARRIVALS) w]
 set count 0
@@ -54,8 +54,9 @@ foreach pin [all_registers -clock_pins] {
       lappend [expr {$side eq "min" ? "early" : "late"}] $time
     }
     if {![llength $early] || ![llength $late]} continue
-    set middle [expr {([tcl::mathfunc::min {*}$early] + [tcl::mathfunc::max {*}$late]) / 2}]
-    puts $output [format "%s\t%s\t%.6f" $clock [get_full_name $pin] [expr {$middle * 1e12}]]
+    set early [tcl::mathfunc::min {*}$early]
+    set late [tcl::mathfunc::max {*}$late]
+    puts $output [format "%s\t%s\t%.6f\t%.6f" $clock [get_full_name $pin] [expr {$early * 1e12}] [expr {$late * 1e12}]]
     incr count
   }
 }

@@ -25,6 +25,7 @@ GROUPS = [
     "dummy loads (clkload*)",
     "tree delay buffers (delaybuf*)",
     "clock gates",
+    "spare cells (spare_*)",
     "combinational, repair, taps, fill",
     "macros (Liberty)",
 ]
