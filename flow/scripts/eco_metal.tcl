@@ -258,17 +258,22 @@ foreach {number words} $patch {
 }
 
 # Added cells, base changes only
-# Fillers within a cell's width and a row of its neighbour are taken out to
-# make room. Every other cell is locked while the new ones are legalized, and
-# the gaps left around them are filled again.
+# Fillers within the added cells' width and two rows of each neighbour are
+# taken out to make room, since several cells can go beside one instance.
+# Every other cell is locked while the new ones are legalized, and the gaps
+# left around them are filled again.
 if {[dict size $added] > 0} {
   set fillers_removed 0
+  set added_width 0
+  dict for {name near_name} $added {
+    incr added_width [[[$block findInst $name] getMaster] getWidth]
+  }
   dict for {name near_name} $added {
     set inst [$block findInst $name]
     set near [$block findInst $near_name]
     lassign [metal_centre $near] x y
-    set reach_x [expr {[[$inst getMaster] getWidth] + $microns}]
-    set reach_y [[$inst getMaster] getHeight]
+    set reach_x [expr {$added_width + $microns}]
+    set reach_y [expr {2 * [[$inst getMaster] getHeight]}]
     foreach filler [$block getInsts] {
       if {[[$filler getMaster] getType] ne "CORE_SPACER"} continue
       set box [$filler getBBox]
