@@ -187,32 +187,18 @@ proc read_mode {mode} {
 }
 
 # The commands as SDC text, with the reference pins given or left out
-# A -max budget counts from the late reference pin and a -min one from the
-# early pin; a budget that is neither needs one pin for both.
 proc sdc_text {lines pins} {
   set text {}
   foreach line $lines {
     if {[lindex $line 0] ne "command"} continue
     set words [lindex $line 1]
-    set side_pins {}
     if {![dict size $pins]} {
       set at [lsearch -exact $words -reference_pin]
       if {$at >= 0} {
         set words [lreplace $words $at $at+1]
       }
-    } else {
-      set side [expr {"-max" in $words ? "late" : ("-min" in $words ? "early" : "")}]
-      dict for {clock sides} $pins {
-        if {$side eq "" && [dict get $sides late] ne [dict get $sides early]} {
-          if {"\x02$clock" in $words} {
-            fail "a budget on $clock gives neither -max nor -min: [record::word_list $words]"
-          }
-          continue
-        }
-        dict set side_pins $clock [dict get $sides [expr {$side eq "" ? "late" : $side}]]
-      }
     }
-    lappend text [record::word_list $words $side_pins]
+    lappend text [record::word_list $words $pins]
   }
   return $text
 }
@@ -259,11 +245,10 @@ proc arrivals {mode corner libraries sdc} {
   return $found
 }
 
-# Reference pins nearest the mean at both corners:
-# {side {pin worst_offset {corner {mean pin_arrival registers}}}} for the late
-# arrival, which setup budgets read, and the early one, which hold reads. A
-# pin behind a clock gate spreads the two further apart than a free one, so
-# one pin for both sides missed the means by up to 1.4 ps (run spares_1_3a).
+# The pin nearest the mean at both corners: {pin worst_offset {corner {mean pin_arrival registers}}}
+# Setup reads a pin's late arrival and hold its early one, and a pin behind a
+# clock gate spreads the two further apart than a free one, so both must lie
+# near their means. The arrival shown is midway between the two.
 proc nearest {clock measured} {
   set means {}
   foreach corner {SS FF} {
@@ -275,32 +260,31 @@ proc nearest {clock measured} {
     set late [tcl::mathop::+ {*}[lmap time $times {lindex $time 1}]]
     dict set means $corner [list [expr {$early / [llength $times]}] [expr {$late / [llength $times]}]]
   }
-  set result {}
-  foreach side {early late} index {0 1} {
-    set best {}
-    foreach pin [lsort [dict keys [dict get $measured SS $clock]]] {
-      if {![dict exists $measured FF $clock $pin]} continue
-      set offset 0.0
-      foreach corner {SS FF} {
-        set away [expr {abs([lindex [dict get $measured $corner $clock $pin] $index] - [lindex [dict get $means $corner] $index])}]
+  set best {}
+  foreach pin [lsort [dict keys [dict get $measured SS $clock]]] {
+    if {![dict exists $measured FF $clock $pin]} continue
+    set offset 0.0
+    foreach corner {SS FF} {
+      foreach side {0 1} {
+        set away [expr {abs([lindex [dict get $measured $corner $clock $pin] $side] - [lindex [dict get $means $corner] $side])}]
         set offset [expr {max($offset, $away)}]
       }
-      if {$best eq "" || $offset < [lindex $best 1]} {
-        set best [list $pin $offset]
-      }
     }
-    if {$best eq ""} {
-      fail "no register pin of $clock is clocked at both corners"
+    if {$best eq "" || $offset < [lindex $best 1]} {
+      set best [list $pin $offset]
     }
-    set figures {}
-    foreach corner {SS FF} {
-      dict set figures $corner [list [lindex [dict get $means $corner] $index] \
-        [lindex [dict get $measured $corner $clock [lindex $best 0]] $index] \
-        [dict size [dict get $measured $corner $clock]]]
-    }
-    dict set result $side [list {*}$best $figures]
   }
-  return $result
+  if {$best eq ""} {
+    fail "no register pin of $clock is clocked at both corners"
+  }
+  set figures {}
+  foreach corner {SS FF} {
+    lassign [dict get $means $corner] mean_early mean_late
+    lassign [dict get $measured $corner $clock [lindex $best 0]] pin_early pin_late
+    dict set figures $corner [list [expr {($mean_early + $mean_late) / 2}] [expr {($pin_early + $pin_late) / 2}] \
+      [dict size [dict get $measured $corner $clock]]]
+  }
+  return [list {*}$best $figures]
 }
 
 # The hand-off SDC must read alone in any STA tool.
@@ -344,23 +328,19 @@ foreach mode $modes {
       }
     }
     if {!$used} continue
-    set reference [nearest $clock $measured]
+    lassign [nearest $clock $measured] pin offset figures
+    dict set pins $clock $pin
     set note [list \
       "# Budgets on $clock count from the clock at the port registers, taken as the" \
-      "# mean arrival over the $clock registers. Setup budgets count from the" \
-      "# register clock pin whose late arrival lies nearest the late mean at both" \
-      "# corners, and hold budgets from the one nearest the early mean." \
-      "#   side   corner  registers  mean (ps)  reference pin (ps)"]
-    foreach side {late early} {
-      lassign [dict get $reference $side] pin offset figures
-      dict set pins $clock $side $pin
-      dict for {corner figure} $figures {
-        lassign $figure mean arrival count
-        lappend note [format "#   %-5s  %-6s  %9d  %9.2f  %18.2f" $side $corner $count $mean $arrival]
-      }
-      puts [format "reference: %s %s %s, %.3f ps from the mean at worst" $mode $side $pin $offset]
+      "# mean arrival over the $clock registers. The reference pin is the register" \
+      "# clock pin whose early and late arrivals lie nearest their means at both corners." \
+      "#   corner  registers  mean (ps)  reference pin (ps)"]
+    dict for {corner figure} $figures {
+      lassign $figure mean arrival count
+      lappend note [format "#   %-6s  %9d  %9.2f  %18.2f" $corner $count $mean $arrival]
     }
     dict set notes $clock $note
+    puts [format "reference: %s %s, %.3f ps from the mean at worst" $mode $pin $offset]
   }
 
   # Hand-off text
