@@ -439,3 +439,53 @@ views_1_2a) byte for byte.
      - closed: the whole run of release_1_2 passed ``rebuilt`` (12 of 12),
        as did its release run, and ``make views-ir-rebuilt`` 13 of 13; the
        abstract check passes and fails with ``haddr[2]`` moved
+
+Spare cells review
+------------------
+
+Release 1.3 adds spare cells and a metal-only fix stage and changes no
+function. The first row is the fault that the release answers. The others
+were found while building it, with the run that showed each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 17 10
+
+   * - ID
+     - finding
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - SP-1
+     - The base had no spare cells. The chip carries 128 copies, so even a
+       one-gate fix after tape-out would have needed a new base and every
+       mask.
+     - high
+     - 18 clusters of 42 spares, one in every control region of the data
+       flow, placed by query after global placement and held from repair
+       (specification, section Spare cells), and a metal-only fix stage with
+       its own sign-off configuration.
+     - own check ``make check-spares`` (70 um) and ``check-spares-bad``;
+       ``make eco-fix`` with sign-off ``frozen``; ``make eco-fix-bad``
+     - SP1_STATUS
+   * - SP-2
+     - With the spares counted, the outline grew by 1.5 um in x. The tree
+       builder's gate tree then took a fifth buffer level, the gated
+       branches arrived 64 ps late, and the skew trim added 663 buffers and
+       still left 82.1 ps at the tree stage (run spares_1_3a, first tree).
+     - high
+     - A buffer every 70 um along the H-tree keeps four levels: 198 trim
+       buffers and 50.0 ps at the tree stage.
+     - own check ``make skew``, sign-off timing
+     - SP2_STATUS
+   * - SP-3
+     - A spare flop that is held (dont_touch) stops the tree builder and the
+       leaf split after it, which must move its clock pin (ODB-0370 in run
+       spares_1_3a).
+     - medium
+     - The flops leave the clock before the tree, join the leaf net of the
+       nearest free register of their domain after it (at most 16 um away),
+       and are held at the end of the tree stage.
+     - own checks ``make check-spares`` (every spare held) and ``make skew``
+     - SP3_STATUS

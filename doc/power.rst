@@ -45,20 +45,27 @@ for each 256x32 macro that the requirements add (10.4 mW). It is an estimate.
 The groups below come from the run's per-instance power (``make
 power-groups``), beside those of release 1.0's run (release_1_0).
 
-==================================  ===========  =============
-group                               1.0 (mW)     1.1, 1.2 (mW)
-==================================  ===========  =============
-flops                               6.59         2.40
-clock buffers (``clkbuf*``)         4.50         0.77
-dummy loads (``clkload*``)          0.86         0.24
-tree delay buffers (``delaybuf*``)  0.03         0.33
-clock gates                         0.06         0.14
-combinational, repair and hold      3.34         3.82
-standard cells                      15.37        7.70
-macros, Liberty                     12.97        12.94
-macros, fixed                       10.40        10.40
-total                               38.74        31.04
-==================================  ===========  =============
+==================================  ===========  =============  ===========
+group                               1.0 (mW)     1.1, 1.2 (mW)  1.3 (mW)
+==================================  ===========  =============  ===========
+flops                               6.59         2.40           2.40
+clock buffers (``clkbuf*``)         4.50         0.77           0.74
+dummy loads (``clkload*``)          0.86         0.24           0.23
+tree delay buffers (``delaybuf*``)  0.03         0.33           0.29
+clock gates                         0.06         0.14           0.14
+spare cells (``spare_*``)           --           --             0.06
+combinational, repair and hold      3.34         3.82           3.93
+standard cells                      15.37        7.70           7.79
+macros, Liberty                     12.97        12.94          12.94
+macros, fixed                       10.40        10.40          10.40
+total                               38.74        31.04          31.14
+==================================  ===========  =============  ===========
+
+The 1.3 column is run spares_1_3a, the first build with spare cells; release
+1.3 itself has not been built. The spares draw 64.8 uW: 62.7 uW is the clock
+power of the 72 spare flops, which sit on leaves of the tree so that a fix
+needs no new clock wire, and 2.1 uW is leakage. The rest of the difference
+comes with the new placement and tree of the larger outline.
 
 The register gates close the clock of every register bank that does not
 load, so the flops and the clock buffers below the gates take few edges. The

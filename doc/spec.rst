@@ -642,7 +642,7 @@ buf      ``BUFx2_ASAP7_75t_R``     2      a long hop to the fixed register
 
 ASAP7 has no multiplexer cell, and synthesis builds each 2:1 multiplexer from
 an ``AO22`` and an inverter, so the multiplexer spares are ``AO22x1``. The
-gates are RVT, which leaks a tenth of LVT at SS and is fast enough for a
+gates are RVT, which leaks about a sixth of LVT at SS and is fast enough for a
 control path of a few gates. The flops are LVT like every other flop of the
 block, so that a spare flop has the clock-to-output that its neighbours'
 paths were closed with. Each cluster also has two ``TIELOx1_ASAP7_75t_R``
@@ -652,20 +652,20 @@ cells a cluster.
 There is one cluster in every region of the data flow that holds control
 logic, 18 in all:
 
-=========  ======  ===============================================
-cluster    clock   region (instances)
-=========  ======  ===============================================
-intake     clk_l2  ``u_train/u_intake``
-index      clk_l2  ``u_train/u_index`` (lookup, resolve and insert)
-pair0..3   clk_l2  the bank arbiters of history pairs 0 to 3 (``g_bank[2p]`` and ``g_bank[2p+1]``)
-walker0..5 clk_l2  ``u_train/g_walker[w].u_walker``
-replay     clk_l2  ``u_replay``
-filter     clk_l2  ``u_filter``
-queue      clk_l2  ``u_issue_queue``
-registers  clk_l2  ``u_registers``
-bridge     clk_l2  ``u_ahb_target`` (bridge, clk_l2 side)
-bridge_h   hclk    ``u_ahb_slave`` (bridge, hclk side)
-=========  ======  ===============================================
+==================  ======  ===========================================================================
+cluster             clock   region (instances)
+==================  ======  ===========================================================================
+intake              clk_l2  ``u_train/u_intake``
+index               clk_l2  ``u_train/u_index`` (lookup, resolve and insert)
+pair0 to pair3      clk_l2  bank arbiters of history pairs 0 to 3 (``g_bank[2p]`` and ``g_bank[2p+1]``)
+walker0 to walker5  clk_l2  ``u_train/g_walker[w].u_walker``
+replay              clk_l2  ``u_replay``
+filter              clk_l2  ``u_filter``
+queue               clk_l2  ``u_issue_queue``
+registers           clk_l2  ``u_registers``
+bridge              clk_l2  ``u_ahb_target`` (bridge, clk_l2 side)
+bridge_h            hclk    ``u_ahb_slave`` (bridge, hclk side)
+==================  ======  ===========================================================================
 
 The clusters are placed by query, not by coordinates. After global placement
 the flow collects the registers of each region by instance name (clock gates
@@ -714,7 +714,7 @@ Spare instances are named ``spare_<cluster>_<kind>_<index>`` (for example
 stand in the netlist and in the hand-off views.
 
 The 792 spare instances (756 spares and 36 tie cells) take 99.7 um2, which
-is about SPARE_SHARE% of the standard-cell area of the release. The outline counts them with
+is 1.8% of the 5,461.5 um2 of standard cells in the layout (run spares_1_3a). The outline counts them with
 the synthesized cells at 54% utilization (see Floorplan).
 
 RTL freeze

@@ -493,29 +493,37 @@ proc metal_restore_guides {net guides} {
 # With the nets held, the router crashes while it writes the pins' access
 # points back (a segfault in dbITerm::setAccessPoint), so it reuses those of
 # the released database.
-set held {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getName] in $rerouted} continue
-  lappend held $net {*}[metal_hold $net] [metal_guides $net]
-}
-lappend route_args -no_pin_access
-puts "ECO_METAL nets_held [expr {[llength $held] / 4}]"
+# A patch that only takes spares changes no net, and the router then stops
+# on empty guides (DRT-0626), so it is not run.
+set route_seconds 0
+set violations 0
+if {[llength $rerouted] > 0} {
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getName] in $rerouted} continue
+    lappend held $net {*}[metal_hold $net] [metal_guides $net]
+  }
+  lappend route_args -no_pin_access
+  puts "ECO_METAL nets_held [expr {[llength $held] / 4}]"
 
-set route_start [clock seconds]
-log_cmd detailed_route {*}$route_args
-set route_seconds [expr {[clock seconds] - $route_start}]
-foreach {net swire wire guides} $held {
-  odb::dbSWire_destroy $swire
-  $net clearSpecial
-  $wire attach $net
-  metal_restore_guides $net $guides
-}
-set violations [drt::detailed_route_num_drvs]
-puts "ECO_METAL router_violations $violations"
-# A violation against a held net can only be mended with that net free. The
-# check of the written database names the nets, and the next round frees them.
-if {$violations > 0} {
-  puts "ECO_METAL router left $violations violations to the next round"
+  set route_start [clock seconds]
+  log_cmd detailed_route {*}$route_args
+  set route_seconds [expr {[clock seconds] - $route_start}]
+  foreach {net swire wire guides} $held {
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
+    metal_restore_guides $net $guides
+  }
+  set violations [drt::detailed_route_num_drvs]
+  puts "ECO_METAL router_violations $violations"
+  # A violation against a held net can only be mended with that net free. The
+  # check of the written database names the nets, and the next round frees them.
+  if {$violations > 0} {
+    puts "ECO_METAL router left $violations violations to the next round"
+  }
+} else {
+  puts "ECO_METAL no net to route"
 }
 if {![design_is_routed]} {
   error "the design has unrouted nets"

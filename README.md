@@ -35,13 +35,23 @@ Release 1.1 added register clock gating (107 gates in the RTL on 6,083 of
 15.37 to 7.70 mW; runs/release_1_1.rst records its four builds. Since release
 1.2 leaves the layout as it was, the figures below are those of both.
 
+**Release 1.3 is in progress and not built.** It adds 18 clusters of spare
+cells for metal-only fixes (792 instances, 99.7 um2, 1.8% of the
+standard-cell area) and a metal-only fix stage, and changes no function. Its
+first build, run spares_1_3a (runs/spares_1_3a.rst), passed every check of
+the whole sign-off run but `rebuilt` (28 passed), which compared release
+1.2's committed views; its views are now committed. Two fixes were tried on
+its database (runs/eco_trial.rst). The release build, one `make signoff`
+from a clean checkout with `build/` empty, has not been run, and the
+hand-off SDC check and the spare rows below rest on run spares_1_3a alone.
+
 ## Targets and results
 
 Figures are from run release_1_2 unless the row names another; run
 release_1_1d's equal database (with run views_1_2a for the views) gave the same in every row.
 
 | target | specification | measured | run |
-|---|---|---|---|
+|---|---|---|---|---|
 | clk_l2 setup | 1.111 ns at SS, 5% OCV, clock-gating checks included | WNS +30.0 ps at SS (an index hit into walker 5's `pair_forming`), TNS 0; shift +947.5 ps | release_1_2 |
 | hold, `func` and `shift` | no miss at any corner | +12.0 ps at SS, +10.3 ps at TT, +5.2 ps at FF, both modes | release_1_2 |
 | standard-cell power, virus | at most 10.8 mW at SS (30% below 15.38) | 7.70 mW (50% below release 1.0's 15.37) | release_1_2, `make power-groups` |
@@ -56,7 +66,9 @@ release_1_1d's equal database (with run views_1_2a for the views) gave the same 
 | port buffers | every port | every port, scan ports included | release_1_2 |
 | training rate | at least 500 events per 1,000 cycles | 500 | bench test=workload |
 | prefetch port in the power virus | its peak, 666.7 per 1,000 cycles | 665.5, mean walk depth 16.05 | bench test=workload |
-| instances | about 50,000 | 37,251 (33,811 cells, 3,428 taps, 12 macros; fill aside) | release_1_2 |
+| instances | about 38,000 (the specification's planned size at six walkers) | 37,251 (33,811 cells, 3,428 taps, 12 macros; fill aside); 38,029 with the spares | release_1_2; spares_1_3a |
+| spare cells | every control register within 70 um of a free spare of each of 16 kinds | 18 clusters, 792 instances, 99.7 um2 (1.8% of the standard-cell area), 0.065 mW under the virus; worst distance 63.3 um | spares_1_3a, own check `make check-spares` |
+| metal-only fix | made from spares alone, sign-off `frozen` against the released database | two fixes (12 and 18 spares, one flop each) routed with only their nets changed; frozen and the other checks asked for pass; a fix that needs more spares than lie within reach fails frozen | eco_trial, `make eco-fix`, `make eco-fix-bad` |
 | outline | 5:1 to 6:1, long side east-west; die at most 25,520 um2 | core 350.7 x 64.0 um (5.48:1), die 355.0 x 68.3 um, 24,250 um2 | release_1_2 |
 | utilization | 54% | 55.6% routed, 53.9% placed | release_1_2, own check `make utilization` |
 | SLVT share | at most 25% of instances | 0.56% (188 cells) | release_1_2, own check `make slvt` |
@@ -72,31 +84,31 @@ release_1_1d's equal database (with run views_1_2a for the views) gave the same 
 | hand-off SDC | hand-off views | plain SDC; port slacks within 0.63 ps of the mode SDC as signed off (1 ps allowed) | release_1_2, own check `make handoff-sdc-check` |
 | abstract | hand-off views | outline, 243 signal pins and both supplies agree with the GDS | release_1_2, own check `make abstract-check` |
 
-The walker count is 6, the accepted value nearest the planned 50,000
-instances (trial synthesis in runs/place_w4.rst). The gating took the hold
-multiplexers out of most registers, and stitching the scan chains by clock
-branch took out most hold buffers, so the block now has 37,251 instances,
-further below the plan. The design is flat, so there is no flat timing
+The walker count is 6, the top of the accepted range, chosen when the plan
+still expected about 50,000 instances (trial synthesis in
+runs/place_w4.rst). That estimate came before synthesis; the specification
+now plans about 38,000 and gives the reason (section Sizes). The design is flat, so there is no flat timing
 across a hierarchy to check. doc/power.rst gives the virus run's power and
 IR drop, and doc/integration.rst what chip integration needs.
 
 ## Releases
 
-| figure | 1.0 (d5f5255, release_1_0) | 1.1 (123dc84, release_1_1d) | 1.2 (a5ac70a, release_1_2) |
-|---|---|---|---|
-| verdict of the whole run | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
-| release run (`--release`) | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
-| power at SS, virus | 38.74 mW | 31.04 mW | 31.04 mW |
-| standard cells alone | 15.37 mW | 7.70 mW | 7.70 mW |
-| setup WNS at SS | +38.6 ps | +30.0 ps | +30.0 ps |
-| hold, worst corner | +5.9 ps at FF | +5.2 ps at FF | +5.2 ps at FF |
-| IR drop, own, worst offset | 1.47% (VDD) | 1.53% (VDD) | 1.53% (VDD) |
-| instances, fill aside | 43,410 | 37,251 | 37,251 |
-| hold buffers | 404 | 571 | 571 |
-| flops behind RTL clock gates | none (SRAMs gated only) | 6,083 of 6,625 RTL flops | 6,083 of 6,625 RTL flops |
-| die | 25,512 um2 | 24,250 um2 | 24,250 um2 |
-| `rebuilt` in the whole run | not applicable | not applicable | passed, 12 of 12 items |
-| model minus flat, worst of every port, both modes, SS and FF | late model only, sample ports at SS | late model only, 17 sample ports at SS | 0.28 ps (hold on the early model, setup on the late) |
+| figure | 1.0 (d5f5255, release_1_0) | 1.1 (123dc84, release_1_1d) | 1.2 (a5ac70a, release_1_2) | 1.3, not built (run spares_1_3a) |
+|---|---|---|---|---|
+| verdict of the whole run | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | SIGNOFF FAIL, 28 passed, `rebuilt` failed on release 1.2's views |
+| release run (`--release`) | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | not run |
+| power at SS, virus | 38.74 mW | 31.04 mW | 31.04 mW | 31.14 mW |
+| standard cells alone | 15.37 mW | 7.70 mW | 7.70 mW | 7.79 mW |
+| setup WNS at SS | +38.6 ps | +30.0 ps | +30.0 ps | +39.5 ps |
+| hold, worst corner | +5.9 ps at FF | +5.2 ps at FF | +5.2 ps at FF | +5.5 ps at FF |
+| IR drop, own, worst offset | 1.47% (VDD) | 1.53% (VDD) | 1.53% (VDD) | 1.49% (VDD) |
+| instances, fill aside | 43,410 | 37,251 | 37,251 | 38,029 |
+| hold buffers | 404 | 571 | 571 | not counted |
+| flops behind RTL clock gates | none (SRAMs gated only) | 6,083 of 6,625 RTL flops | 6,083 of 6,625 RTL flops | 6,083 of 6,625 RTL flops |
+| die | 25,512 um2 | 24,250 um2 | 24,250 um2 | 24,446 um2 |
+| spare cells | none | none | none | 792 instances in 18 clusters, 1.8% of the standard-cell area |
+| `rebuilt` in the whole run | not applicable | not applicable | passed, 12 of 12 items | failed (views of 1.2) |
+| model minus flat, worst of every port, both modes, SS and FF | late model only, sample ports at SS | late model only, 17 sample ports at SS | 0.28 ps (hold on the early model, setup on the late) | 0.26 ps |
 
 Release 1.0 is commit d5f5255. Its run record is runs/release_1_0.rst. To
 build it, check out d5f5255 with `build/` empty and run `make signoff`. It
@@ -156,6 +168,9 @@ writes no check of its own where `signoff` makes one.
 | `make reset-replay` | the mid-stream reset testbench beside the locked bench; `reset-replay-bad` must fail on each edit in `tests/cases/` |
 | `make ir-sources` | the sign-off's IR feed points from the worst offset of the last `make ir-offsets` |
 | `make own-checks` | our own checks alone on the final database |
+| `make check-spares` | worst distance from a control register to a free spare of each kind, every spare present and held (`check-spares-bad` must fail) |
+| `make eco-metal ECO_METAL_PATCH=FILE` | the metal-only fix stage on the released database, into the flow variant `metal` |
+| `make eco-fix ECO_FIX=NAME`, `eco-fix-bad` | a fix from `eco/NAME` made on a patched copy and signed off with `signoff/greenstone_pf_metal.toml`; the overflow fix must fail `frozen` |
 | `make skew`, `utilization`, `slvt`, `ir-offsets`, `scan-shift`, `four-state` | each own check; each has a `-bad` target that must fail on its bad input from `tests/cases/` |
 
 `build/` may be a link to a cache folder; every result rebuilds from the
@@ -167,12 +182,13 @@ committed files.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `greenstone_pf` |
 | `model/` | reference model used by the testbench |
-| `tb/` | self-checking testbench, the four-state bench, corrected SRAM models and the clock-gate model under `tb/models/`, and the open-item list `tb/pending`; the folder is locked for release 1.1 |
+| `tb/` | self-checking testbench, the four-state bench, corrected SRAM models and the clock-gate model under `tb/models/`, and the open-item list `tb/pending`; locked with `rtl/` and `model/` |
 | `tests/` | the mid-stream reset testbench and, in `tests/cases/`, bad inputs for our own checks |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS configuration and our own Tcl hooks |
 | `scripts/` | own checks, the CI and sign-off step runners, stage stamps |
-| `signoff/` | sign-off configuration and locked limits |
+| `signoff/` | sign-off configuration and locked limits, and the configuration of a metal-only fix |
+| `eco/` | metal-only fixes: each one's RTL and testbench patches and its spare rewiring |
 | `doc/` | specification, interface, design review, integration notes, power and IR |
 | `views/` | committed hand-off views, generated by `make views` and `make views-ir` |
 | `runs/` | run table and records |
