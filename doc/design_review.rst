@@ -468,7 +468,9 @@ were found while building it, with the run that showed each.
        its own sign-off configuration.
      - own check ``make check-spares`` (70 um) and ``check-spares-bad``;
        ``make eco-fix`` with sign-off ``frozen``; ``make eco-fix-bad``
-     - SP1_STATUS
+     - open until the release build: on spares_1_3a every spare is present
+       and held and the worst distance is 63.3 um; the index fix passed
+       ``frozen`` and every check asked for (run eco_trial)
    * - SP-2
      - With the spares counted, the outline grew by 1.5 um in x. The tree
        builder's gate tree then took a fifth buffer level, the gated
@@ -478,7 +480,8 @@ were found while building it, with the run that showed each.
      - A buffer every 70 um along the H-tree keeps four levels: 198 trim
        buffers and 50.0 ps at the tree stage.
      - own check ``make skew``, sign-off timing
-     - SP2_STATUS
+     - closed on spares_1_3a: skew 51.0 ps at SS and 38.9 ps at FF (own
+       check), 46.9 ps in sign-off
    * - SP-3
      - A spare flop that is held (dont_touch) stops the tree builder and the
        leaf split after it, which must move its clock pin (ODB-0370 in run
@@ -488,4 +491,4 @@ were found while building it, with the run that showed each.
        nearest free register of their domain after it (at most 16 um away),
        and are held at the end of the tree stage.
      - own checks ``make check-spares`` (every spare held) and ``make skew``
-     - SP3_STATUS
+     - closed on spares_1_3a: all 792 spares held, 72 flops on free leaves

@@ -371,6 +371,12 @@ and outline kept) and equivalence against the patched RTL:
 frozen,equiv,rtl,gatesim,timing,routing,drc,lvs``. ``make eco-metal-views``
 writes the hand-off views of the fixed block.
 
+The router works on the changed nets alone, with every other net held as
+fixed wiring, and the written database is checked again around them. A marker
+between a rerouted net and a neighbour frees that neighbour for the next of
+up to three rounds; the index fix of run eco_trial needed two, and freed one
+clock leaf.
+
 Known limitations
 -----------------
 
@@ -398,3 +404,11 @@ Known limitations
   full event rate), which can cost useless prefetches but no error of
   function.
 * The IR analysis is static and models no package or bump resistance.
+* The hand-off SDC counts each clock's port budgets from one register clock
+  pin. On the spare-cell layout (run spares_1_3a) no pin matches the mean
+  arrival at both edges and both corners, and port slacks read in plain
+  ``sta`` differ from sign-off's by up to 1.69 ps, over the 1 ps that
+  ``make handoff-sdc-check`` allows.
+* A metal-only fix has been tried only near a cluster (10 to 16 um from the
+  changed registers, run eco_trial). The farthest control registers lie
+  63 um from a spare and have no trial.

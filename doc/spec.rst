@@ -714,8 +714,9 @@ Spare instances are named ``spare_<cluster>_<kind>_<index>`` (for example
 stand in the netlist and in the hand-off views.
 
 The 792 spare instances (756 spares and 36 tie cells) take 99.7 um2, which
-is 1.8% of the 5,461.5 um2 of standard cells in the layout (run spares_1_3a). The outline counts them with
-the synthesized cells at 54% utilization (see Floorplan).
+is 1.8% of the 5,461.5 um2 of standard cells in the layout (run
+spares_1_3a). The outline counts them with the synthesized cells at 54%
+utilization (see Floorplan).
 
 RTL freeze
 ----------

@@ -89,6 +89,38 @@ The own check ``make check-spares`` passed at 70 um: the worst distance is
 index cluster. Before the ECO stage the worst hold was -2.8 ps at FF (7
 endpoints), which the stage repaired with 74 hold buffers.
 
+Own checks on this database: scan shift, four-state, skew, utilization,
+SLVT, spares, IR at every offset, views against the flat layout (worst 0.26
+ps) and the abstract passed. Three failed:
+
+* ``make views-ir`` stopped because the power table gained the spare group
+  (``power_groups.py printed 12 lines``); the IR report now reads that group,
+  and the report built after the fix is committed.
+* ``make views-ir-rebuilt`` compared release 1.2's IR report, as ``rebuilt``
+  did the other views. Both pass on the views now committed (12 of 12, 13 of
+  13).
+* ``make handoff-sdc-check`` fails. The hand-off SDC's port slacks differ
+  from sign-off's reading by up to 1.69 ps (``func`` FF hold on
+  ``scan_out[12]``, ``func`` SS setup by 1.68 ps on ``pf_line_addr[14]``),
+  against the check's 1 ps. The reference pin first chosen by its midway
+  arrival was a register behind a clock gate and missed by 2.78 ps; chosen by
+  its early and late arrivals together it misses by 1.69 ps; separate pins
+  for setup and hold budgets missed by 3.79 ps, because an input's ``-max``
+  budget reads the late edge of its pin and an output's the early one. This
+  stays open: one reference pin cannot match sign-off's mean at both edges
+  and both corners on this tree.
+
+The ECO stage destroys and reroutes every signal net, 46 minutes of this
+run. It was kept. Rerouting only the changed nets was tried on release 1.2's
+routed database (run inc13, not recorded further): the router still swept the
+whole die, half of its first pass took 11.7 minutes at six threads with 245
+violations, and the run was stopped for memory, so no time was seen to be
+saved. The stage had stopped three times with DRT-1231 on untouched nets
+before that, which is why it reroutes every net. The metal-only fix stage
+holds every other net as fixed wiring instead (runs/eco_trial.rst), which is
+fast for a few dozen nets but untried on the hundreds that the ECO stage
+changes.
+
 Not run here: the release run (``--release``), and the views' own checks
 against committed views, which are release 1.2's until this run's views are
 committed.

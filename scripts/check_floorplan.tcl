@@ -177,24 +177,34 @@ foreach inst [$block getInsts] {
   }
 }
 # Port and hold buffers may stand between one chain element and the next.
-proc through_buffers { net chain } {
-  while { $net != "NULL" } {
-    if { [lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] "scan_out\[$chain\]"] >= 0 } {
+# The chain's next net through buffers. A flop's QN may also drive
+# functional buffers, so every buffer branch is searched for the one that
+# reaches a scan input or the chain's scan_out.
+proc through_buffers { net chain { depth 0 } } {
+  if { $net == "NULL" || $depth > 16 } {
+    return "NULL"
+  }
+  if { [lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] "scan_out\[$chain\]"] >= 0 } {
+    return $net
+  }
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getMTerm] getName] == "SI" } {
       return $net
     }
-    set buffer ""
-    foreach iterm [$net getITerms] {
-      if { [[$iterm getMTerm] getName] == "SI" } {
-        return $net
-      }
-      if { [$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] } {
-        set buffer [$iterm getInst]
-      }
+    if { [$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] } {
+      lappend buffers [$iterm getInst]
     }
-    if { $buffer == "" } {
-      return $net
+  }
+  if { [llength $buffers] == 0 } {
+    return $net
+  }
+  foreach buffer $buffers {
+    set found [through_buffers [[$buffer findITerm Y] getNet] $chain [expr { $depth + 1 }]]
+    if { $found != "NULL" && ([lsearch -exact [lmap bterm [$found getBTerms] { $bterm getName }] "scan_out\[$chain\]"] >= 0
+         || [lsearch -exact [lmap iterm [$found getITerms] { [$iterm getMTerm] getName }] SI] >= 0) } {
+      return $found
     }
-    set net [[$buffer findITerm Y] getNet]
   }
   return $net
 }

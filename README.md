@@ -68,7 +68,7 @@ release_1_1d's equal database (with run views_1_2a for the views) gave the same 
 | prefetch port in the power virus | its peak, 666.7 per 1,000 cycles | 665.5, mean walk depth 16.05 | bench test=workload |
 | instances | about 38,000 (the specification's planned size at six walkers) | 37,251 (33,811 cells, 3,428 taps, 12 macros; fill aside); 38,029 with the spares | release_1_2; spares_1_3a |
 | spare cells | every control register within 70 um of a free spare of each of 16 kinds | 18 clusters, 792 instances, 99.7 um2 (1.8% of the standard-cell area), 0.065 mW under the virus; worst distance 63.3 um | spares_1_3a, own check `make check-spares` |
-| metal-only fix | made from spares alone, sign-off `frozen` against the released database | two fixes (12 and 18 spares, one flop each) routed with only their nets changed; frozen and the other checks asked for pass; a fix that needs more spares than lie within reach fails frozen | eco_trial, `make eco-fix`, `make eco-fix-bad` |
+| metal-only fix | made from spares alone, sign-off `frozen` against the released database | index fix (12 spares, one flop): 28 nets rerouted, frozen, equivalence, gate-level simulation, timing, routing, DRC and LVS pass, setup +39.5 to +38.2 ps; the overflow fix, which needs more XOR gates than lie within reach, fails frozen on the base layers; REPLAY_ROW | eco_trial, `make eco-fix`, `make eco-fix-bad` |
 | outline | 5:1 to 6:1, long side east-west; die at most 25,520 um2 | core 350.7 x 64.0 um (5.48:1), die 355.0 x 68.3 um, 24,250 um2 | release_1_2 |
 | utilization | 54% | 55.6% routed, 53.9% placed | release_1_2, own check `make utilization` |
 | SLVT share | at most 25% of instances | 0.56% (188 cells) | release_1_2, own check `make slvt` |
@@ -81,7 +81,7 @@ release_1_1d's equal database (with run views_1_2a for the views) gave the same 
 | coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | release_1_2 |
 | mutants | 85% caught, 70% in control | 27 of 30, 19 of 20 in control | release_1_2 |
 | timing models | hand-off views | early and late per mode and corner; model minus flat within 0.28 ps on every timed port of both modes at SS and FF (3 ps allowed) | release_1_2, own check `make views-compare` |
-| hand-off SDC | hand-off views | plain SDC; port slacks within 0.63 ps of the mode SDC as signed off (1 ps allowed) | release_1_2, own check `make handoff-sdc-check` |
+| hand-off SDC | hand-off views | plain SDC; port slacks within 0.63 ps of the mode SDC as signed off (1 ps allowed); **fails on spares_1_3a by up to 1.69 ps**, open | release_1_2; spares_1_3a, own check `make handoff-sdc-check` |
 | abstract | hand-off views | outline, 243 signal pins and both supplies agree with the GDS | release_1_2, own check `make abstract-check` |
 
 The walker count is 6, the top of the accepted range, chosen when the plan
