@@ -470,7 +470,8 @@ were found while building it, with the run that showed each.
        ``make eco-fix`` with sign-off ``frozen``; ``make eco-fix-bad``
      - open until the release build: on spares_1_3a every spare is present
        and held and the worst distance is 63.3 um; the index fix passed
-       ``frozen`` and every check asked for (run eco_trial)
+       ``frozen`` and every check asked for, and the replay fix did not route
+       clean (run eco_trial)
    * - SP-2
      - With the spares counted, the outline grew by 1.5 um in x. The tree
        builder's gate tree then took a fifth buffer level, the gated

@@ -411,4 +411,7 @@ Known limitations
   ``make handoff-sdc-check`` allows.
 * A metal-only fix has been tried only near a cluster (10 to 16 um from the
   changed registers, run eco_trial). The farthest control registers lie
-  63 um from a spare and have no trial.
+  63 um from a spare and have no trial. A fix of 18 spares and 41 nets in
+  the replay corner did not route clean in three rounds with the other nets
+  held, so a fix in a dense corner may need more of its neighbours freed, or
+  a full reroute of the metal.

@@ -40,10 +40,14 @@ cells for metal-only fixes (792 instances, 99.7 um2, 1.8% of the
 standard-cell area) and a metal-only fix stage, and changes no function. Its
 first build, run spares_1_3a (runs/spares_1_3a.rst), passed every check of
 the whole sign-off run but `rebuilt` (28 passed), which compared release
-1.2's committed views; its views are now committed. Two fixes were tried on
-its database (runs/eco_trial.rst). The release build, one `make signoff`
-from a clean checkout with `build/` empty, has not been run, and the
-hand-off SDC check and the spare rows below rest on run spares_1_3a alone.
+1.2's committed views; its views are now committed. Of its own checks the
+hand-off SDC check fails (port slacks up to 1.69 ps off sign-off's, 1 ps
+allowed), and that is open. On its database the index fix was made in metal
+and passed `frozen` and the other checks asked for, the replay fix did not
+route clean, and the overflow fix failed `frozen` as it must
+(runs/eco_trial.rst). The release build, one `make signoff` from a clean
+checkout with `build/` empty, has not been run, and the rows below that name
+spares_1_3a or eco_trial rest on those runs alone.
 
 ## Targets and results
 
@@ -68,7 +72,7 @@ release_1_1d's equal database (with run views_1_2a for the views) gave the same 
 | prefetch port in the power virus | its peak, 666.7 per 1,000 cycles | 665.5, mean walk depth 16.05 | bench test=workload |
 | instances | about 38,000 (the specification's planned size at six walkers) | 37,251 (33,811 cells, 3,428 taps, 12 macros; fill aside); 38,029 with the spares | release_1_2; spares_1_3a |
 | spare cells | every control register within 70 um of a free spare of each of 16 kinds | 18 clusters, 792 instances, 99.7 um2 (1.8% of the standard-cell area), 0.065 mW under the virus; worst distance 63.3 um | spares_1_3a, own check `make check-spares` |
-| metal-only fix | made from spares alone, sign-off `frozen` against the released database | index fix (12 spares, one flop): 28 nets rerouted, frozen, equivalence, gate-level simulation, timing, routing, DRC and LVS pass, setup +39.5 to +38.2 ps; the overflow fix, which needs more XOR gates than lie within reach, fails frozen on the base layers; REPLAY_ROW | eco_trial, `make eco-fix`, `make eco-fix-bad` |
+| metal-only fix | made from spares alone, sign-off `frozen` against the released database | index fix (12 spares, one flop): 28 nets rerouted, frozen, equivalence, gate-level simulation, timing, routing, DRC and LVS pass, setup +39.5 to +38.2 ps; the overflow fix, which needs more XOR gates than lie within reach, fails frozen on the base layers; the replay fix (18 spares) did not route clean in three rounds, a listed miss | eco_trial, `make eco-fix`, `make eco-fix-bad` |
 | outline | 5:1 to 6:1, long side east-west; die at most 25,520 um2 | core 350.7 x 64.0 um (5.48:1), die 355.0 x 68.3 um, 24,250 um2 | release_1_2 |
 | utilization | 54% | 55.6% routed, 53.9% placed | release_1_2, own check `make utilization` |
 | SLVT share | at most 25% of instances | 0.56% (188 cells) | release_1_2, own check `make slvt` |
