@@ -70,14 +70,16 @@ Results of the other two
 The replay fix (stage of commit 46b2f5f) is a listed miss: it did not route
 clean. It bound 18 spares of the replay cluster, 5.5 to 10.7 um from
 ``delta_index[1]``, and changed 41 nets, among them ``candidate_valid``,
-which runs to the filter's candidate gate 26 um away. The first round left one
-short at the pin of ``delta_index[0]`` between its QN net and a held clock
-leaf. Freeing the nets that the check named did not converge: the router
-left 1, 5 and 8 to 11 violations in the three rounds (markers 2 and then 6),
-each round taking 11 to 25 minutes, and the stage stopped after the third.
-The replay registers sit in a dense corner where the walkers' and the
-filter's wiring pass, and freeing only the marked nets leaves the new wires
-too few tracks. The fix was not carried to sign-off.
+which runs to the filter's candidate gate 26 um away. The first round left
+one short at the pin of ``delta_index[0]`` between its QN net and a held
+clock leaf. Freeing the nets that the check named did not converge: the
+router left 1, 5 and 5 violations in the three rounds and the check found 2,
+6 and 13 markers, each round took 11 to 25 minutes (63 minutes for the whole
+attempt), and the stage stopped after the third (``design rule markers
+remain after 3 rounds``). The likely cause, not measured, is the wiring of
+the walkers and the filter that passes over the replay registers: with every
+net but the marked ones held, the new wires find too few free tracks. The fix
+was not carried to sign-off.
 
 The overflow fix (stage of commit 84ad7f0, ``make eco-fix-bad``) found 12
 free xor2 and 10 free and2 spares within 70 um of ``delta_index[1]`` and
