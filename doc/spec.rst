@@ -443,9 +443,9 @@ filter pointer             entry valid bits, write pointer                 37   
 issue-queue slots          each stored slot's address                      690    15     not full and the write pointer on the slot
 walker entry (x6)          returned line address and epoch                 318    6      read returning (a flop)
 walker link (x6)           next link and bank, depth and degree limits     162    6      take or read returning
-walker step (x6)           difference, previous address, index, epoch      660    6      take, walk start or check (flops and the take)
+walker step (x6)           difference, previous address, index, epoch      666    6      take, walk start or check (flops and the take)
 walker trigger (x6)        trigger address                                 276    6      walk start (a flop)
-walker pair (x6)           pair address                                    276    6      entry accepted in its check cycle
+walker pair (x6)           pair address                                    282    6      entry accepted in its check cycle
 walker deltas (x6)         newest, second and the five recent deltas       672    6      compare cycle (a flop)
 replay buffer              held walk: page, deltas, count, degree, first   117    1      walk taken while replay is busy
 replay walk                walk in replay: page, deltas, count             107    1      walk loaded into replay
@@ -461,7 +461,7 @@ bridge, clk_l2 side        access fields; held read data                   75   
 bridge, hclk side          read data; held word; held write data           75     3      reset or completion; transfer; PENDING
 =========================  ==============================================  =====  =====  ==============================================
 
-That is 107 register gates on 6,083 of the block's 6,625 flops (91.8%), besides
+That is 107 register gates on 6,095 of the block's 6,637 flops (91.8%), besides
 the twelve SRAM gates. The counts are the RTL's. The counters' gates take three
 more flops each that remember a recent increment or carry, since a counter's
 delayed copies change in the two cycles after its count does.

@@ -3,25 +3,28 @@
 // checked, and at most four deltas that followed it are kept for replay. An entry
 // is matched in its check cycle: pair_open says that the delta before it repeated
 // d1, and its address must then equal pair_address, the address before it less d2.
+// Differences and the pair address carry a 47th bit, so that no delta wraps
+// around the ends of the line address space.
 module pf_delta_match (
     input  logic             clk,
     input  logic             rst,
     input  logic             scan_en,
     input  logic             start,
 
-    // entry under check, number position+1
+    // entry under check, number position+1, and its delta
     input  logic             check,
     input  logic [4:0]       check_position,
     input  logic [45:0]      line_addr,
+    input  logic [46:0]      check_difference,
 
     // delta of the entry checked in the cycle before, number position
     input  logic             compare,
     input  logic [4:0]       position,
-    input  logic [45:0]      difference,
+    input  logic [46:0]      difference,
 
+    output logic             forming,
     output logic             matched,
     output logic             pair_open,
-    output logic [15:0]      newest,
     output logic [2:0]       count,
     output logic [3:0][15:0] follow
 );
@@ -29,16 +32,27 @@ module pf_delta_match (
     // Deltas outside +-32,767 lines are kept as this code, which never matches
     localparam logic [15:0] FAR = 16'h8000;
 
+    logic [15:0]      newest;
     logic [15:0]      second;
     logic [4:0][15:0] recent;
-    logic [45:0]      pair_address;
-    logic             fits;
+    logic [46:0]      pair_address;
     logic [15:0]      delta;
 
-    assign fits  = (&difference[45:15]) | ~(|difference[45:15]);
-    assign delta = fits ? difference[15:0] : FAR;
+    function automatic logic [15:0] kept(input logic [46:0] value);
+        logic fits;
+        fits = (&value[46:15]) | ~(|value[46:15]);
+        kept = fits ? value[15:0] : FAR;
+    endfunction
 
-    assign matched = check & pair_open & (line_addr == pair_address);
+    // A pair opens at delta n when d(n) == d1, and d1 and d2 are kept deltas
+    function automatic logic opens(input logic [4:0] number, input logic [15:0] value,
+                                   input logic [15:0] first, input logic [15:0] other);
+        opens = (number >= 5'd2) & (value == first) & (first != FAR) & ((number == 5'd2) | (other != FAR));
+    endfunction
+
+    assign delta   = kept(difference);
+    assign forming = opens(check_position + 5'd1, kept(check_difference), newest, second);
+    assign matched = check & pair_open & ({1'b0, line_addr} == pair_address);
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -46,7 +60,7 @@ module pf_delta_match (
         end else if (start) begin
             pair_open <= 1'b0;
         end else if (compare) begin
-            pair_open <= (position >= 5'd2) & (delta == newest) & (newest != FAR) & ((position == 5'd2) | (second != FAR));
+            pair_open <= opens(position, delta, newest, second);
         end
     end
 
@@ -74,7 +88,7 @@ module pf_delta_match (
     // second holds d1 until d2 is known. A match at entry 3 needs d2 == d1, so
     // the address it is checked against is the same either way.
     always_ff @(posedge pair_clk) begin
-        pair_address <= line_addr - {{30{second[15]}}, second};
+        pair_address <= {1'b0, line_addr} - {{31{second[15]}}, second};
     end
 
     always_ff @(posedge clk) begin

@@ -68,10 +68,9 @@ module pf_walker (
     logic [10:0] current_index;
     logic [6:0]  expected_epoch;
     logic [45:0] previous_line_addr;
-    logic [45:0] difference;
-    logic [45:0] difference_next;
+    logic [46:0] difference;
+    logic [46:0] difference_next;
     logic [4:0]  depth_last;
-    logic [15:0] newest;
 
     // Bank of a link, decoded on the way in to keep it off the request path
     function automatic logic [7:0] bank_of(input logic [5:0] link);
@@ -88,13 +87,14 @@ module pf_walker (
     logic matched;
     logic pair_open;
     logic stop;
+    logic forming;
 
     assign checking        = check_pending & ~begin_walk;
     assign stale           = entry_epoch != expected_epoch;
     assign null_link       = entry_link == current_index;
     assign accepted        = checking & ~stale;
     assign stop            = checking & (stale | null_link | final_link | matched);
-    assign difference_next = previous_line_addr - entry_line_addr;
+    assign difference_next = {1'b0, previous_line_addr} - {1'b0, entry_line_addr};
 
     // control
     always_ff @(posedge clk) begin
@@ -121,9 +121,8 @@ module pf_walker (
             compare_pending  <= accepted & ~stop;
 
             // final_link marks the entry in flight or under check as the last that
-            // the depth allows. pair_forming says whether the entry after the one
-            // just accepted can match, judged on the low delta bits, so it may say
-            // yes wrongly but never no. Both are set a cycle ahead of their use.
+            // the depth allows, and pair_forming that the entry after the one just
+            // accepted can complete a match. Both are set a cycle ahead of their use.
             if (take) begin
                 links        <= '0;
                 final_link   <= depth_limit == 5'd1;
@@ -131,7 +130,7 @@ module pf_walker (
             end else if (accepted) begin
                 links        <= links + 5'd1;
                 final_link   <= (links + 5'd1) == depth_last;
-                pair_forming <= (links != 5'd0) & (difference_next[15:0] == newest);
+                pair_forming <= forming;
             end
         end
     end
@@ -243,9 +242,10 @@ module pf_walker (
         .compare       (compare_pending),
         .position      (links),
         .difference    (difference),
+        .check_difference(difference_next),
+        .forming       (forming),
         .matched       (matched),
         .pair_open     (pair_open),
-        .newest        (newest),
         .count         (walk_count),
         .follow        (walk_delta)
     );
