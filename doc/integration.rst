@@ -221,7 +221,12 @@ hclk    4.0 ns    120 ps             8 ps              10 ns
 ======  ========  =================  ================  ===========
 
 The two clocks are asynchronous. Every crossing between them is synchronized
-inside the block.
+inside the block. Other periods work as long as clk_l2's period is at most 1.5
+times that of hclk. With a slower clk_l2, the clk_l2 side of the register bridge
+can see the hclk side's running flag and its first request rise in the same
+sample after both resets. It then never arms, and that first transfer holds
+``hreadyout`` low until ``rst_l2_n`` is asserted. At 10 ns against 4 ns this
+happens at some phases of the two clocks.
 
 Skew over every clk_l2 sink, SRAM clock pins included, is held within 80 ps at
 SS and FF. The registers on port paths lie within 56 ps (5% of the period) of the mean clock
@@ -246,13 +251,14 @@ resets.
 Resets
 ------
 
-``rst_l2_n`` may be asserted and released asynchronously at the pin. Inside,
-it passes through two plain flops, so both its assertion and its release take
+``rst_l2_n`` may be asserted and released asynchronously at the pin. Inside, it
+passes through two plain flops, so both its assertion and its release take
 effect on clk_l2 edges, and that synchronized reset holds ``trn_ready`` and
 ``pf_valid`` low through registers. The L2 therefore never sees those ports
-change between clock edges. Events and prefetches can still transfer in the
-one or two cycles before the synchronized reset takes hold, and the reset then
-discards those events with the rest of the training state.
+change between clock edges. ``trn_ready`` and ``pf_valid`` are low from the
+second clk_l2 edge that samples ``rst_l2_n`` low, so events and prefetches can
+still transfer at the first two such edges, and the reset then discards those
+events with the rest of the training state.
 
 ``hresetn`` is released on an hclk edge, as AHB-Lite defines it. It drives the
 hclk registers directly and is timed as an hclk input with the 2.0 ns budget.
@@ -268,10 +274,11 @@ hresetn     32 clk_l2 cycles and 4 hclk cycles
 Each domain can be reset alone:
 
 * ``rst_l2_n`` alone clears the training, walking and prefetch logic and the
-  registers. ``trn_ready`` stays low for a further 256 cycles after release
-  while the index table is swept. AHB transfers get ERROR while the reset
-  lasts, and every transfer from the fourth hclk cycle after release on
-  completes normally.
+  registers. While the index table is swept, ``trn_ready`` stays low: counting
+  as edge 1 the first clk_l2 edge that samples ``rst_l2_n`` high, it rises at
+  edge 259, so the first event can transfer at edge 260. AHB transfers get ERROR
+  while the reset lasts, and every transfer from the fourth hclk cycle after
+  release on completes normally.
 * ``hresetn`` alone clears the AHB side. Training and prefetching go on, and a
   write that the clk_l2 side has already seen takes effect.
 

@@ -23,7 +23,8 @@ clk_l2     1.111 ns    all training, walking and prefetch logic, registers
 hclk       4.0 ns      AHB-Lite slave side of the register bridge
 =========  ==========  ====================================================
 
-The clocks are asynchronous. Two modes are timed: ``func`` with the periods
+The clocks are asynchronous. Other periods work as long as clk_l2's period is
+at most 1.5 times that of hclk. Two modes are timed: ``func`` with the periods
 above and ``shift`` (scan shift) with both clocks at 10 ns.
 
 Targets are met at the SS corner (0.63 V, 100 C) with 5% on-chip variation, and
@@ -103,9 +104,10 @@ The training port is a valid/ready port that transfers an event in each cycle
 where ``trn_valid`` and ``trn_ready`` are both high. A two-entry skid buffer
 holds accepted events. ``trn_ready`` is high whenever the buffer has a free
 entry, the index sweep is finished and the domain is out of reset, and it comes
-from a register. Events leave the buffer in order, one on each even cycle of the
-dispatch schedule, so the sustained rate is exactly one event every two cycles:
-500 events per thousand cycles.
+from a register. Events leave the buffer in order, one in every second cycle:
+counting as edge 1 the first clk_l2 edge that samples ``rst_l2_n`` high, in the
+cycles that begin at edges 3, 5, 7 and so on, so the sustained rate is exactly
+one event every two cycles: 500 events per thousand cycles.
 
 When training is disabled (``CTRL.train_en`` low) events are still accepted and
 counted, but they touch neither table and start no walk. The L2 is never held
@@ -238,20 +240,22 @@ Replay
 ~~~~~~
 
 Replay takes matched walks in rotating order among the walkers that hold one,
-starting after the walker it took last, and produces one candidate per cycle.
-The walker to take next is chosen a cycle ahead, among the walkers that hold a
-match and those whose entry under check may complete one. When the chosen
-walker's entry then does not match, replay takes no walk in that cycle and
-chooses again, so a waiting walk can be taken a cycle later than otherwise.
+starting after the walker it took last (walker 0 after reset), and produces one
+candidate per cycle. The walker to take next is chosen a cycle ahead, among the
+walkers that hold a match and those whose entry under check may complete one.
+When the chosen walker's entry then does not match, replay takes no walk in that
+cycle and chooses again, so a waiting walk can be taken a cycle later than
+otherwise.
 For a walk with trigger ``A0``, deltas ``f_1 .. f_m`` and degree limit ``g``
 (sampled when the walk started), the candidates are
 
 ``p_k = p_(k-1) + f_(((k-1) mod m) + 1)`` for ``k = 1 .. g``, with ``p_0 = A0``,
 
-so the deltas repeat in order when fewer than ``g`` followed the match. The
-walk ends at the first candidate whose 4 KB page (``p[45:6]``) differs from the
+so the deltas repeat in order when fewer than ``g`` followed the match. The walk
+ends at the first candidate whose 4 KB page (``p[45:6]``) differs from the
 trigger's; that candidate and the rest are not produced. With ``CTRL.issue_en``
-low, replay still takes and ends walks but produces no candidates.
+low, replay still takes walks but produces no candidates, and each taken walk
+ends in its first replay cycle.
 
 For the +1 stream above with ``g = 4`` the candidates are 104, 105, 106 and
 107, provided they lie in the page of 103.
@@ -259,17 +263,21 @@ For the +1 stream above with ``g = 4`` the candidates are 104, 105, 106 and
 Filter and issue queue
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each candidate is compared with the 32 entries of the recent-prefetch filter,
-on all 46 bits. A candidate that hits is dropped and counts one filter hit.
-Otherwise it goes to the 16-entry issue queue. If the queue is full it is
-dropped and counts one queue drop; if the queue accepts it, it enters the filter
-in the same cycle, replacing the oldest entry. Every candidate sees every
-earlier accepted candidate, including the one accepted in the cycle before, so
-two equal candidates of one walk give one prefetch.
+Each candidate is compared with the 32 entries of the recent-prefetch filter, on
+all 46 bits. A candidate that hits is dropped and counts one filter hit.
+Otherwise it goes to the 16-entry issue queue. If the queue is full at the start
+of the cycle it is dropped, even when its head leaves in that cycle, and counts
+one queue drop; if the queue accepts it, it enters the filter in the same cycle,
+replacing the oldest entry. Every candidate sees every earlier accepted
+candidate, including the one accepted in the cycle before, so two equal
+candidates of one walk give one prefetch.
 
 The queue drives ``pf_valid`` and ``pf_line_addr`` in FIFO order and removes the
 head in each cycle in which ``pf_valid`` and ``pf_ready`` are high. A full queue
 never stalls replay or training. After reset the filter holds no valid entry.
+Replay gives a walk's first candidate in the cycle after it takes the walk, and
+a candidate that enters an empty queue drives ``pf_valid`` two cycles after
+replay gave it.
 
 Throughput
 ~~~~~~~~~~
@@ -327,11 +335,11 @@ asynchronous reset, so both clocks must run during a reset.
 ``rst_l2_n`` passes through a two-flop synchronizer of plain flops, so both its
 assertion and its release fall on clk_l2 edges. The synchronized reset is the
 signal that holds ``trn_ready`` and ``pf_valid`` low, both through registers.
-The ports therefore never change between clock edges, and no handshake
-completes in a cycle where the logic behind the port is in reset. A transfer
-can complete in the one or two cycles between the pin's fall and the
-synchronized reset; the reset then discards it, as it discards all training
-state.
+The ports therefore never change between clock edges, and no handshake completes
+in a cycle where the logic behind the port is in reset. ``trn_ready`` and
+``pf_valid`` are low from the second clk_l2 edge that samples ``rst_l2_n`` low,
+so a transfer can still complete at the first two such edges; the reset then
+discards it, as it discards all training state.
 
 Every other clk_l2 unit takes the synchronized reset through one register of
 its own, placed with the unit, so the units enter and leave reset one cycle
