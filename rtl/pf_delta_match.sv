@@ -11,11 +11,11 @@ module pf_delta_match (
     input  logic             scan_en,
     input  logic             start,
 
-    // entry under check, number position+1, and its delta
+    // entry under check, number position+1, and the address before it
     input  logic             check,
     input  logic [4:0]       check_position,
     input  logic [45:0]      line_addr,
-    input  logic [46:0]      check_difference,
+    input  logic [45:0]      previous_addr,
 
     // delta of the entry checked in the cycle before, number position
     input  logic             compare,
@@ -44,15 +44,25 @@ module pf_delta_match (
         kept = fits ? value[15:0] : FAR;
     endfunction
 
-    // A pair opens at delta n when d(n) == d1, and d1 and d2 are kept deltas
-    function automatic logic opens(input logic [4:0] number, input logic [15:0] value,
-                                   input logic [15:0] first, input logic [15:0] other);
-        opens = (number >= 5'd2) & (value == first) & (first != FAR) & ((number == 5'd2) | (other != FAR));
+    // a + b == sum, without carrying across the word. Each bit's sum needs a
+    // carry in, and each bit's inputs with its sum bit decide its carry out,
+    // so the test is bitwise and keeps forming off the adder's carry chain.
+    function automatic logic adds_up(input logic [46:0] a, input logic [46:0] b, input logic [46:0] sum);
+        logic [46:0] carry_in;
+        logic [46:0] carry_out;
+        carry_in  = a ^ b ^ sum;
+        carry_out = (a & b) | ((a ^ b) & ~sum);
+        adds_up   = ~carry_in[0] & (carry_in[46:1] == carry_out[45:0]);
     endfunction
 
     assign delta   = kept(difference);
-    assign forming = opens(check_position + 5'd1, kept(check_difference), newest, second);
     assign matched = check & pair_open & ({1'b0, line_addr} == pair_address);
+
+    // The entry under check forms a pair when its delta, the address before it
+    // less its own, equals d1, and d1 and d2 are kept deltas. It is decided in
+    // the check cycle, a cycle before the compare sets pair_open alike.
+    assign forming = (check_position != 5'd0) & (newest != FAR) & ((check_position == 5'd1) | (second != FAR)) &
+                     adds_up({1'b0, line_addr}, {{31{newest[15]}}, newest}, {1'b0, previous_addr});
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -60,7 +70,7 @@ module pf_delta_match (
         end else if (start) begin
             pair_open <= 1'b0;
         end else if (compare) begin
-            pair_open <= opens(position, delta, newest, second);
+            pair_open <= (position >= 5'd2) & (delta == newest) & (newest != FAR) & ((position == 5'd2) | (second != FAR));
         end
     end
 

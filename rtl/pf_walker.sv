@@ -242,7 +242,7 @@ module pf_walker (
         .compare       (compare_pending),
         .position      (links),
         .difference    (difference),
-        .check_difference(difference_next),
+        .previous_addr (previous_line_addr),
         .forming       (forming),
         .matched       (matched),
         .pair_open     (pair_open),
