@@ -60,8 +60,8 @@
     "plusargs": [
       "+test=workload",
       "+test=chains",
-      "+test=replay",
-      "+test=stale",
+      "+test=replay,delta_wrap",
+      "+test=stale,check_cycles",
       "+test=ahb",
       "+test=reset_l2",
       "+test=reset_ahb",

@@ -2617,6 +2617,212 @@ module greenstone_pf_tb;
     check_counters("enables flipped together");
   endtask
 
+  // A PC that no valid way holds, so that its first event starts no walk
+  // whatever ran before
+  function automatic bit unseen_pc(logic [15:0] pc);
+    logic [7:0] set;
+    set = pf_model::set_of(pc);
+    for (int way = 0; way < WAYS; way++)
+      if (model.way_valid[set][way] && model.way_tag[set][way] == pc[15:8])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic logic [15:0] fresh_pc();
+    logic [15:0] pc;
+    do
+      pc = 16'($urandom);
+    while (!unseen_pc(pc));
+    return pc;
+  endfunction
+
+  // Deltas across the ends of the 46-bit line space are out of range, so
+  // neither stream can match or prefetch
+  task automatic test_delta_wrap();
+    logic [45:0] top_line;
+    longint count_before;
+
+    exact_mode = 1;
+    pf_mode = PF_HIGH;
+    settle(100);
+    reg_write(REG_CTRL, 32'h7);
+    reg_write(REG_DEPTH, 32'd16);
+    reg_write(REG_DEGREE, 32'd4);
+    clear_counters();
+    top_line = '1;
+
+    // down through line 0 to the top line
+    count_before = prefetches_total;
+    send_lines('{46'd3, 46'd2, 46'd1, 46'd0, top_line, top_line - 46'd1}, fresh_pc(), 20);
+    drained("down across line 0");
+    if (prefetches_total != count_before)
+      fail($sformatf("%0d prefetches from lines 3, 2, 1, 0, %h, %h of one PC, expected none",
+                     prefetches_total - count_before, top_line, top_line - 46'd1));
+    check_counters("down across line 0");
+
+    // up from the top line: the newest pair (2, 2) is seen again only across it
+    count_before = prefetches_total;
+    send_lines('{top_line, 46'd1, 46'd3, 46'd5}, fresh_pc(), 20);
+    drained("up across line 0");
+    if (prefetches_total != count_before)
+      fail($sformatf("%0d prefetches from lines %h, 1, 3, 5 of one PC, expected none",
+                     prefetches_total - count_before, top_line));
+    check_counters("up across line 0");
+  endtask
+
+  // Check cycles. Each chain is nine events of its own PC within traffic at
+  // the full event rate, and no chain can complete a match, so every step of
+  // its trigger's walk must take two cycles. The trigger comes CHAIN_REACH
+  // events after the oldest entry, and a walk of two-cycle steps then has
+  // its last read granted in the cycle before the insert that overwrites
+  // that entry. One cycle more on the way makes the last link stale.
+  localparam int CHAIN_ROUNDS = 6;
+  localparam int CHAIN_SPACING = 60;
+  localparam int CHAIN_REACH = 2041;
+  // quiet events around each trigger, so that its walk is the only one
+  localparam int CHAIN_GUARD = 30;
+
+  // deltas newest first, d_1 first
+  function automatic void chain_deltas(int kind, ref longint deltas [$]);
+    case (kind)
+      0: deltas = '{-32768, 11, -32768, 13, -32768, 17, 19, 23};
+      1: deltas = '{3, 64'd1 << 30, 3, 13, 3, 17, 19, 23};
+      2: deltas = '{3, 11, 65539, 13, 65539, 17, 19, 23};
+      default: deltas = '{40000, 11, 40000, 13, 40000, 17, 19, 23};
+    endcase
+  endfunction
+
+  task automatic test_check_cycles();
+    string kind_names [4] = '{"a", "b", "c", "control"};
+    int chains;
+    logic [7:0] chain_sets [$];
+    logic [7:0] filler_sets [$];
+    logic [7:0] set;
+    logic [15:0] pc;
+    logic [15:0] chain_pcs [$];
+    int triggers [$];
+    logic [45:0] plan_line [int];
+    logic [15:0] plan_pc [int];
+    longint deltas [$];
+    logic [45:0] lines [$];
+    int position;
+    int last_middle;
+    int length;
+    int fillers;
+    longint base;
+    logic [31:0] data;
+    longint stale_before;
+    longint walks_before, links_before, stale_start;
+    longint walks_after, links_after, stale_after;
+    longint at_cycle;
+    int stale_chains [4] = '{0, 0, 0, 0};
+
+    exact_mode = 0;
+    pf_mode = PF_HIGH;
+    settle(100);
+    reg_write(REG_CTRL, 32'h7);
+    reg_write(REG_DEPTH, 32'd16);
+    reg_write(REG_DEGREE, 32'd4);
+    chains = 4 * CHAIN_ROUNDS;
+
+    // Chain PCs each own a set, and the other PCs are used once each in the
+    // remaining sets, so that they never walk and never evict a chain's head.
+    while (chain_sets.size() < chains) begin
+      pc = fresh_pc();
+      set = pf_model::set_of(pc);
+      if (!set_used(set, chain_sets)) begin
+        chain_sets.push_back(set);
+        chain_pcs.push_back(pc);
+      end
+    end
+    for (int i = 0; i < 256; i++)
+      if (!set_used(8'(i), chain_sets))
+        filler_sets.push_back(8'(i));
+
+    // The oldest entries CHAIN_SPACING events apart, the middle links spread
+    // between them, and all of these before the first trigger's quiet events
+    last_middle = 0;
+    for (int c = 0; c < chains; c++) begin
+      chain_deltas(c % 4, deltas);
+      history_lines(random_page() + 46'h100_0000_0000 + 46'($urandom_range(0, 63)), deltas, lines);
+      position = c * CHAIN_SPACING;
+      plan_line[position] = lines[0];
+      plan_pc[position] = chain_pcs[c];
+      for (int k = 1; k < 8; k++) begin
+        position = c * CHAIN_SPACING + k * CHAIN_SPACING + CHAIN_SPACING / 2;
+        while (plan_pc.exists(position))
+          position++;
+        plan_line[position] = lines[k];
+        plan_pc[position] = chain_pcs[c];
+        if (position > last_middle)
+          last_middle = position;
+      end
+      triggers.push_back(c * CHAIN_SPACING + CHAIN_REACH);
+      plan_line[triggers[c]] = lines[8];
+      plan_pc[triggers[c]] = chain_pcs[c];
+    end
+    if (last_middle >= triggers[0] - CHAIN_GUARD)
+      $fatal(1, "bench: chain links at event %0d reach the first trigger's quiet events", last_middle);
+
+    base = events_total;
+    length = triggers[chains - 1] + 2 * CHAIN_GUARD;
+    fillers = 0;
+    for (int q = 0; q < length; q++) begin
+      if (plan_pc.exists(q)) begin
+        send(plan_line[q], plan_pc[q], 0);
+      end else begin
+        do begin
+          pc = pc_of(filler_sets[fillers % filler_sets.size()], 8'(fillers / filler_sets.size()));
+          fillers++;
+        end while (!unseen_pc(pc));
+        send(random_line(), pc, 0);
+      end
+    end
+
+    // counts once the middle walks are over
+    while (events_total < base + last_middle + CHAIN_GUARD)
+      @(posedge clk_l2);
+    read_counter(WALKS, walks_before, at_cycle);
+    read_counter(LINKS, links_before, at_cycle);
+    read_counter(STALE, stale_start, at_cycle);
+    stale_before = stale_start;
+
+    // STALE after each trigger's walk, which counts about 13 events after the
+    // trigger, and before the next trigger. A read that ends later cannot
+    // tell the chains apart, so it fails.
+    if (events_total > base + triggers[0])
+      fail("counts before the first trigger read too late");
+    for (int c = 0; c < chains; c++) begin
+      while (events_total < base + triggers[c] + CHAIN_GUARD)
+        @(posedge clk_l2);
+      reg_read(REG_COUNTERS + 4 * STALE, data);
+      if (longint'(data) != stale_before) begin
+        stale_chains[c % 4]++;
+        fail($sformatf("last link of chain %s%0d stale (STALE %0d to %0d), a step took more than two cycles",
+                       kind_names[c % 4], c / 4, stale_before, data));
+      end
+      if (c + 1 < chains && events_total > base + triggers[c + 1])
+        fail($sformatf("STALE read after chain %s%0d ended after the next trigger", kind_names[c % 4], c / 4));
+      stale_before = longint'(data);
+    end
+
+    // each trigger walked its eight links
+    wait_idle();
+    wait_l2(60);
+    read_counter(WALKS, walks_after, at_cycle);
+    read_counter(LINKS, links_after, at_cycle);
+    read_counter(STALE, stale_after, at_cycle);
+    if (walks_after - walks_before != chains ||
+        (links_after - links_before) + (stale_after - stale_start) != 8 * chains)
+      fail($sformatf("%0d walks and %0d entries read for %0d triggers, expected %0d and %0d",
+                     walks_after - walks_before, (links_after - links_before) + (stale_after - stale_start),
+                     chains, chains, 8 * chains));
+    $display("check cycles: stale last links in a %0d, b %0d, c %0d, control %0d of %0d chains each",
+             stale_chains[0], stale_chains[1], stale_chains[2], stale_chains[3], CHAIN_ROUNDS);
+    settle(100);
+    check_counters("check cycles");
+  endtask
+
   // random phases of spaced and dense traffic, writes, port stalls and resets
   task automatic test_random();
     int phase_kind;
@@ -2712,8 +2918,22 @@ module greenstone_pf_tb;
 
   // run
 
+  // A run may name several tests, separated by commas, which run in turn
+  function automatic void split_tests(string text, ref string names [$]);
+    int first;
+    names.delete();
+    first = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
   initial begin : main
     longint watchdog_ns;
+    string run_name;
+    string tests [$];
     model = new();
     scoreboard = new();
     ahb_lock = new(1);
@@ -2722,13 +2942,19 @@ module greenstone_pf_tb;
     trace = $test$plusargs("trace");
     scoreboard.debug = trace;
     void'($urandom(seed));
+    run_name = test_name;
+    split_tests(run_name, tests);
     #0.1;
 
-    case (test_name)
-      "workload": watchdog_ns = 20_000;
-      "stale": watchdog_ns = 30_000;
-      default: watchdog_ns = 60_000;
-    endcase
+    watchdog_ns = 0;
+    foreach (tests[i])
+      case (tests[i])
+        "workload": watchdog_ns += 20_000;
+        "stale": watchdog_ns += 30_000;
+        "delta_wrap": watchdog_ns += 10_000;
+        "check_cycles": watchdog_ns += 20_000;
+        default: watchdog_ns += 60_000;
+      endcase
     fork
       begin
         #(watchdog_ns * 1.0);
@@ -2741,20 +2967,26 @@ module greenstone_pf_tb;
     $display("test %s seed %0d clk_l2 period %0d ps", test_name, seed, l2_period_ps);
     start_up();
 
-    case (test_name)
-      "workload": test_workload();
-      "chains": test_chains();
-      "replay": test_replay();
-      "stale": test_stale();
-      "ahb": test_ahb();
-      "reset_l2": test_reset_l2();
-      "reset_ahb": test_reset_ahb();
-      "reset_both": test_reset_both();
-      "backpressure": test_backpressure();
-      "config": test_config();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      case (test_name)
+        "workload": test_workload();
+        "chains": test_chains();
+        "replay": test_replay();
+        "stale": test_stale();
+        "ahb": test_ahb();
+        "reset_l2": test_reset_l2();
+        "reset_ahb": test_reset_ahb();
+        "reset_both": test_reset_both();
+        "backpressure": test_backpressure();
+        "config": test_config();
+        "random": test_random();
+        "delta_wrap": test_delta_wrap();
+        "check_cycles": test_check_cycles();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
+    test_name = run_name;
 
     settle(50);
     scoreboard.expect_drained("end of test");
