@@ -6,7 +6,7 @@ in it, working concrete cases through it. Every finding below was shown with a
 failing case, and the specification now carries each fix. A second review of
 the plan added R2-1 and R2-2.
 
-Bench tests are named by their run (``test=replay``), and flow runs by their
+Bench tests are named by their test (``test=replay``), and flow runs by their
 record in runs/. Every bench run named below passes on the frozen RTL of
 commit edde08a. The clock tree, routing, power and IR figures come from the
 closure pass, run route_w6v, unless a row names another run.

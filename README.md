@@ -185,8 +185,8 @@ committed files.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `greenstone_pf` |
-| `model/` | reference model used by the testbench |
-| `tb/` | self-checking testbench, the four-state bench, corrected SRAM models and the clock-gate model under `tb/models/`, and the open-item list `tb/pending`; locked with `rtl/` and `model/` |
+| `model/` | reference model used by the testbench, locked |
+| `tb/` | self-checking testbench, the four-state bench, corrected SRAM models and the clock-gate model under `tb/models/`, and the open-item list `tb/pending` |
 | `tests/` | the mid-stream reset testbench and, in `tests/cases/`, bad inputs for our own checks |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS configuration and our own Tcl hooks |
