@@ -534,21 +534,24 @@ east                       none
 
 The core size follows from the synthesised area with flops counted as scan
 flops, plus the spare cells (see Spare cells). Macro area is 7,022 um2 (eight
-16.72 x 42 um and four 8.36 x 42 um). At the release 1.1 RTL synthesis gives
-32,197 cells of 4,566.9 um2, or 5,049.9 um2 with every flop counted as its
+16.72 x 42 um and four 8.36 x 42 um). At the release 1.3 RTL synthesis gives
+34,546 cells of 4,808.6 um2, or 5,292.5 um2 with every flop counted as its
 SDFHx1 scan twin, and the spares take 99.7 um2. The outline at 54%
 utilization and an aspect of 5.5 follows from that:
 
-* core area (5,049.9 + 99.7 + 7,022.4) / 0.54 = 22,540.7 um2;
-* width sqrt(22,540.7 x 5.5) = 352.10 um, rounded up to the 0.054 um site,
-  352.134 um;
-* height 22,540.7 / 352.134 = 64.01 um, rounded up to the 0.27 um row,
-  64.260 um (238 rows), so the core is 352.134 x 64.260 um (5.48:1);
-* die 356.454 x 68.580 um (24,446 um2), with 2.16 um between core and die on
+* core area (5,292.5 + 99.7 + 7,022.4) / 0.54 = 22,990.0 um2;
+* width sqrt(22,990.0 x 5.5) = 355.59 um, rounded up to the 0.054 um site,
+  355.644 um;
+* height 22,990.0 / 355.644 = 64.64 um, rounded up to the 0.27 um row,
+  64.800 um (240 rows), so the core is 355.644 x 64.800 um (5.49:1);
+* die 359.964 x 69.120 um (24,881 um2), with 2.16 um between core and die on
   every side.
 
-Releases 1.1 and 1.2 had no spares and a core of 350.676 x 63.990 um (die
-354.996 x 68.310 um). Release 1.0 had 39,800 cells of 5,252.4 um2 (5,734.8 um2
+Releases 1.1 and 1.2 had no spares and synthesized to 32,197 cells of
+4,566.9 um2 (5,049.9 um2 as scan flops), with a core of 350.676 x 63.990 um
+(die 354.996 x 68.310 um). The walkers' 47-bit deltas and their one-cycle
+test of whether an entry can complete a match add 2,349 cells and 241.7 um2
+in release 1.3. Release 1.0 had 39,800 cells of 5,252.4 um2 (5,734.8 um2
 as scan flops), a core of 360.504 x 65.610 um and a die of 364.824 x 69.930 um
 by the same rule.
 
@@ -740,6 +743,11 @@ gate's enable is exactly its registers' load condition, they lost their hold
 multiplexers, which took the synthesized cell area from 5,448.5 to 4,566.9 um2
 and the die from 367.578 x 70.470 um to 354.996 x 68.310 um by the same
 outline rule (54% of the synthesized area with an aspect of 5.5).
+
+Release 1.3 changes the walkers for two failing tests (``test=delta_wrap``
+and ``test=check_cycles``): deltas and the pair address are taken in 47 bits,
+and the test of whether an entry can complete a match follows the Delta match
+rule exactly (see Floorplan for its area).
 
 Known limitations
 -----------------
