@@ -245,20 +245,58 @@ proc arrivals {mode corner libraries sdc} {
   return $found
 }
 
-# The pin nearest the mean at both corners: {pin worst_offset {corner {mean pin_arrival registers}}}
-# Setup reads a pin's late arrival and hold its early one, and a pin behind a
-# clock gate spreads the two further apart than a free one, so both must lie
-# near their means. The arrival shown is midway between the two.
-proc nearest {clock measured} {
-  set means {}
-  foreach corner {SS FF} {
-    if {![dict exists $measured $corner $clock]} {
-      fail "$clock reaches no register at $corner"
+# The reference pin of each clock as the mode SDC chooses it on this
+# database, one openroad session for each corner: {clock pin}
+proc references {mode corner libraries clocks} {
+  set output $::work/handoff_sdc_references_${mode}_[string tolower $corner].tsv
+  set log [file rootname $output].log
+  file delete $output
+  puts "== reference pins, $mode at $corner"
+  set ::env(HANDOFF_LIBS) $libraries
+  set ::env(HANDOFF_ODB) $::odb
+  set ::env(HANDOFF_SPEF) $::spef
+  set ::env(HANDOFF_MODE) $mode
+  set ::env(HANDOFF_MODE_SDC) $::root/constraints/greenstone_pf_$mode.sdc
+  set ::env(HANDOFF_CLOCKS) $clocks
+  set ::env(HANDOFF_REFERENCES) $output
+  if {[catch { exec openroad -exit -no_init -threads $::threads $::scripts/handoff_sdc_reference.tcl > $log 2>@1 } message]} {
+    fail "the reference session of $mode at $corner failed ($message), see $log"
+  }
+  set channel [open $log]
+  set last [lindex [split [string trim [read $channel]] \n] end]
+  close $channel
+  if {$last ne "HANDOFF_SDC_REFERENCE PASS"} {
+    fail "the reference session of $mode at $corner ended without its verdict, see $log"
+  }
+  set found {}
+  set channel [open $output]
+  while {[gets $channel line] >= 0} {
+    lassign [split $line \t] clock pin
+    dict set found $clock $pin
+  }
+  close $channel
+  foreach clock $clocks {
+    if {![dict exists $found $clock]} {
+      fail "$output gives no reference pin for $clock"
     }
-    set times [dict values [dict get $measured $corner $clock]]
-    set early [tcl::mathop::+ {*}[lmap time $times {lindex $time 0}]]
-    set late [tcl::mathop::+ {*}[lmap time $times {lindex $time 1}]]
-    dict set means $corner [list [expr {$early / [llength $times]}] [expr {$late / [llength $times]}]]
+  }
+  return $found
+}
+
+# The mode SDC takes, at each corner, the register clock pin nearest that
+# corner's mean arrival, and one plain SDC can name only one pin. The pin
+# chosen here is the one whose early and late arrivals at SS and at FF lie
+# nearest those of the mode SDC's pin of the same corner:
+# {pin worst_offset {corner {mean pin_arrival registers}}}, arrivals midway
+# between early and late.
+proc nearest {clock chosen measured} {
+  set targets {}
+  foreach corner {SS FF} {
+    set target [dict get $chosen $corner $clock]
+    if {![dict exists $measured $corner $clock $target]} {
+      fail "the mode SDC's pin $target of $clock has no arrival at $corner"
+    }
+    dict set targets $corner [dict get $measured $corner $clock $target]
   }
   set best {}
   foreach pin [lsort [dict keys [dict get $measured SS $clock]]] {
@@ -266,7 +304,7 @@ proc nearest {clock measured} {
     set offset 0.0
     foreach corner {SS FF} {
       foreach side {0 1} {
-        set away [expr {abs([lindex [dict get $measured $corner $clock $pin] $side] - [lindex [dict get $means $corner] $side])}]
+        set away [expr {abs([lindex [dict get $measured $corner $clock $pin] $side] - [lindex [dict get $targets $corner] $side])}]
         set offset [expr {max($offset, $away)}]
       }
     }
@@ -279,10 +317,12 @@ proc nearest {clock measured} {
   }
   set figures {}
   foreach corner {SS FF} {
-    lassign [dict get $means $corner] mean_early mean_late
+    set times [dict values [dict get $measured $corner $clock]]
+    set early [tcl::mathop::+ {*}[lmap time $times {lindex $time 0}]]
+    set late [tcl::mathop::+ {*}[lmap time $times {lindex $time 1}]]
+    set mean [expr {($early + $late) / (2.0 * [llength $times])}]
     lassign [dict get $measured $corner $clock [lindex $best 0]] pin_early pin_late
-    dict set figures $corner [list [expr {($mean_early + $mean_late) / 2}] [expr {($pin_early + $pin_late) / 2}] \
-      [dict size [dict get $measured $corner $clock]]]
+    dict set figures $corner [list $mean [expr {($pin_early + $pin_late) / 2}] [llength $times]]
   }
   return [list {*}$best $figures]
 }
@@ -318,29 +358,37 @@ foreach mode $modes {
   }
 
   # Reference pins
-  set pins {}
-  set notes {}
+  set used {}
   foreach clock [dict keys $record::clocks] {
-    set used 0
     foreach line $lines {
       if {[lindex $line 0] eq "command" && [lsearch -exact [lindex $line 1] "\x02$clock"] >= 0} {
-        set used 1
+        lappend used $clock
+        break
       }
     }
-    if {!$used} continue
-    lassign [nearest $clock $measured] pin offset figures
+  }
+  set chosen {}
+  dict for {corner libraries} $corners {
+    dict set chosen $corner [references $mode $corner $libraries $used]
+  }
+  set pins {}
+  set notes {}
+  foreach clock $used {
+    lassign [nearest $clock $chosen $measured] pin offset figures
     dict set pins $clock $pin
     set note [list \
       "# Budgets on $clock count from the clock at the port registers, taken as the" \
       "# mean arrival over the $clock registers. The reference pin is the register" \
-      "# clock pin whose early and late arrivals lie nearest their means at both corners." \
+      "# clock pin whose early and late arrivals lie nearest those of the pin nearest" \
+      "# the mean at each corner." \
       "#   corner  registers  mean (ps)  reference pin (ps)"]
     dict for {corner figure} $figures {
       lassign $figure mean arrival count
       lappend note [format "#   %-6s  %9d  %9.2f  %18.2f" $corner $count $mean $arrival]
     }
     dict set notes $clock $note
-    puts [format "reference: %s %s, %.3f ps from the mean at worst" $mode $pin $offset]
+    puts [format "reference: %s %s %s (SS %s, FF %s), %.3f ps from them at worst" $mode $clock $pin \
+      [dict get $chosen SS $clock] [dict get $chosen FF $clock] $offset]
   }
 
   # Hand-off text
