@@ -228,19 +228,23 @@ sample after both resets. It then never arms, and that first transfer holds
 ``hreadyout`` low until ``rst_l2_n`` is asserted. At 10 ns against 4 ns this
 happens at some phases of the two clocks.
 
-Skew over every clk_l2 sink, SRAM clock pins included, is held within 80 ps at
-SS and FF. The registers on port paths lie within 56 ps (5% of the period) of the mean clock
+Skew over every clk_l2 sink, SRAM clock pins included, is specified at 80 ps
+at SS and FF. Release 1.3 misses it at SS with 104.4 ps, because one register
+(``u_train/u_index/reset_local``) hangs on an upper net of the tree and is
+clocked 34 ps ahead of every other sink; without it the spread is 70.0 ps.
+It is the index unit's own reset register.
+The registers on port paths lie within 56 ps (5% of the period) of the mean clock
 arrival, and the port budgets count from that mean. For the chip this means
 the block behaves as if its port registers were clocked at one insertion delay,
 which the Liberty model carries. The clk_l2 insertion delay at the port
-registers is 365 ps at SS and 230 ps at FF on their mean, and over every
-sink it spans 359 to 431 ps at SS and 217 to 277 ps at FF (release_1_2,
+registers is 405 ps at SS and 258 ps at FF on their mean, and over every
+sink it spans 358 to 468 ps at SS and 224 to 300 ps at FF (release_1_3,
 ``make clock-report`` with the sign-off SPEF), with the SRAM clock pins inside
-that span. The hclk insertion delay is 110 ps at SS.
+that span. The hclk insertion delay is 111 ps at SS.
 
 Behind the port, 107 register clock gates in the RTL and 12 SRAM clock gates
 close the clock of every register bank and SRAM that does not load in a
-cycle. They reach 6,020 of the 6,577 flops. ``scan_en`` opens every gate, so
+cycle. They reach 6,032 of the 6,589 flops. ``scan_en`` opens every gate, so
 the chains shift through every flop, and each gate's enable holds the
 synchronous reset, so a reset clears the gated registers in its first cycles.
 The chip's clock need not run any differently for them.
@@ -381,8 +385,8 @@ writes the hand-off views of the fixed block.
 The router works on the changed nets alone, with every other net held as
 fixed wiring, and the written database is checked again around them. A marker
 between a rerouted net and a neighbour frees that neighbour for the next of
-up to three rounds; the index fix of run eco_trial needed two, and freed one
-clock leaf.
+up to three rounds. The index fix needed two on run spares_1_3a's layout
+(run eco_trial), where it freed one clock leaf, and one on release 1.3's.
 
 Known limitations
 -----------------
@@ -405,20 +409,19 @@ Known limitations
   carry a 10% derate at SS and FF, and the macros' 23.3 mW is an estimate.
 * The SRAMs are not on the scan chains and the block has no memory test.
 * The clock trunk of the plan (DR-7 in the design review) was not built. The
-  tree builder's tree meets the 80 ps skew limit over every sink (67.8 ps at
-  SS, 57.1 ps at FF).
+  tree builder's tree misses the 80 ps skew limit at SS in release 1.3 (104.4
+  ps, one register on an upper net; 76.1 ps at FF).
 * The index epoch repeats after 4,096 laps of the ring (about 18.6 ms at the
   full event rate), which can cost useless prefetches but no error of
   function.
 * The IR analysis is static and models no package or bump resistance.
 * The hand-off SDC counts each clock's port budgets from one register clock
-  pin. On the spare-cell layout (run spares_1_3a) no pin matches the mean
-  arrival at both edges and both corners, and port slacks read in plain
-  ``sta`` differ from sign-off's by up to 1.69 ps, over the 1 ps that
-  ``make handoff-sdc-check`` allows.
-* A metal-only fix has been tried only near a cluster (10 to 16 um from the
-  changed registers, run eco_trial). The farthest control registers lie
-  63 um from a spare and have no trial. A fix of 18 spares and 41 nets in
+  pin, while the mode SDC takes the pin nearest the mean at each corner. Port
+  slacks read in plain ``sta`` differ from sign-off's by up to 0.61 ps in
+  release 1.3 (``make handoff-sdc-check``, 1 ps allowed).
+* A metal-only fix has been tried only near a cluster (10 to 19 um from the
+  changed registers, runs eco_trial and release_1_3). The farthest control
+  registers lie 51 um from a spare in release 1.3 and have no trial. A fix of 18 spares and 41 nets in
   the replay corner did not route clean in three rounds with the other nets
   held, so a fix in a dense corner may need more of its neighbours freed, or
   a full reroute of the metal.

@@ -3,12 +3,10 @@ greenstone-pf power and static IR drop
 
 This note gives the chip's power team the block's power under the power
 virus and the static drop of its grid when fed from the chip's bump array.
-Every figure comes from run release_1_2 (runs/release_1_2.rst), the build of
-release 1.2, with the sign-off power run at SS (0.63 V) and our own IR check
-at each bump offset. Release 1.2 changes only the hand-off views: its routed
-database, with register clock gating and scan chains stitched by clock branch,
-is byte-identical to release 1.1's (run release_1_1d, runs/release_1_1.rst),
-and every figure below equals release 1.1's.
+Every figure comes from run release_1_3 (runs/release_1_3.rst), the build of
+release 1.3, with the sign-off power run at SS (0.63 V) and our own IR check
+at each bump offset, unless it names another run. Releases 1.1 and 1.2 share
+one routed database (runs release_1_1d and release_1_2).
 
 The power virus
 ---------------
@@ -49,35 +47,36 @@ power-groups``), beside those of release 1.0's run (release_1_0).
 group                               1.0 (mW)     1.1, 1.2 (mW)  1.3 (mW)
 ==================================  ===========  =============  ===========
 flops                               6.59         2.40           2.40
-clock buffers (``clkbuf*``)         4.50         0.77           0.74
-dummy loads (``clkload*``)          0.86         0.24           0.23
-tree delay buffers (``delaybuf*``)  0.03         0.33           0.29
-clock gates                         0.06         0.14           0.14
-spare cells (``spare_*``)           --           --             0.06
-combinational, repair and hold      3.34         3.82           3.93
-standard cells                      15.37        7.70           7.79
+clock buffers (``clkbuf*``)         4.50         0.77           0.67
+dummy loads (``clkload*``)          0.86         0.24           0.27
+tree delay buffers (``delaybuf*``)  0.03         0.33           0.37
+clock gates                         0.06         0.14           0.13
+spare cells (``spare_*``)           --           --             0.07
+combinational, repair and hold      3.34         3.82           4.12
+standard cells                      15.37        7.70           8.03
 macros, Liberty                     12.97        12.94          12.94
 macros, fixed                       10.40        10.40          10.40
-total                               38.74        31.04          31.14
+total                               38.74        31.04          31.37
 ==================================  ===========  =============  ===========
 
-The 1.3 column is run spares_1_3a, the first build with spare cells; release
-1.3 itself has not been built. The spares draw 64.8 uW: 62.7 uW is the clock
-power of the 72 spare flops, which sit on leaves of the tree so that a fix
-needs no new clock wire, and 2.1 uW is leakage. The rest of the difference
-comes with the new placement and tree of the larger outline.
+The 1.3 column is run release_1_3. The spares draw about 0.07 mW, nearly all
+of it the clock power of the 72 spare flops, which sit on leaves of the tree
+so that a fix needs no new clock wire (64.8 uW in run spares_1_3a, 62.7 uW of
+it clock and 2.1 uW leakage). The combinational group grew by 0.19 mW over
+run spares_1_3a with the walkers' wider deltas and their one-cycle pair test
+(241.7 um2 of synthesized cells).
 
 The register gates close the clock of every register bank that does not
 load, so the flops and the clock buffers below the gates take few edges. The
 free part of the tree, which reaches the gates, the SRAM gates and the 542
 ungated flops, remains, with the skew-trim buffers and the leaf copies that
-keep its clock slew at TT within 60 ps. The combinational group grew by
-0.48 mW over release 1.0, with 571 hold buffers (217 of them on scan hops)
-against release 1.0's 404; in the first build of release 1.1 (run
-release_1_1), stitched by location, 3,122 of its 3,405 hold buffers sat on
-scan hops, and the group drew 3.88 mW. By kind, the total is 15.70 mW
-internal, 3.03 mW switching and 1.91 mW leakage in the standard cells and the
-macros' Liberty power, with the fixed macro power on top. The IR analysis uses this
+keep its clock slew at TT within 60 ps. In release 1.2 the combinational
+group had grown by 0.48 mW over release 1.0, with 571 hold buffers (217 of
+them on scan hops) against release 1.0's 404; in the first build of release
+1.1 (run release_1_1), stitched by location, 3,122 of its 3,405 hold buffers
+sat on scan hops, and the group drew 3.88 mW. Release 1.3 has 607 hold
+buffers. By kind, the total is 15.94 mW internal, 3.11 mW switching and 1.92
+mW leakage in the standard cells and the macros' Liberty power, with the fixed macro power on top. The IR analysis uses this
 total, each instance at its own power.
 
 With training idle (``make power-idle`` on run release_1_2: the bench's
@@ -111,14 +110,14 @@ percent of 0.63 V, at the virus power:
 ==========  ============  ============
 offset      VDD           VSS
 ==========  ============  ============
-x 0, y 0    5.88, 0.93%   6.08, 0.96%
-x 25, y 0   5.72, 0.91%   6.11, 0.97%
-x 50, y 0   5.94, 0.94%   6.38, 1.01%
-x 75, y 0   5.73, 0.91%   6.50, 1.03%
-x 0, y 25   7.83, 1.24%   7.55, 1.20%
-x 25, y 25  6.55, 1.04%   9.35, 1.48%
-x 50, y 25  6.52, 1.03%   7.69, 1.22%
-x 75, y 25  9.63, 1.53%   6.86, 1.09%
+x 0, y 0    6.18, 0.98%   6.38, 1.01%
+x 25, y 0   5.87, 0.93%   6.24, 0.99%
+x 50, y 0   6.11, 0.97%   6.35, 1.01%
+x 75, y 0   5.87, 0.93%   6.10, 0.97%
+x 0, y 25   7.94, 1.26%   6.40, 1.02%
+x 25, y 25  6.76, 1.07%   9.49, 1.51%
+x 50, y 25  7.58, 1.20%   7.92, 1.26%
+x 75, y 25  9.71, 1.54%   6.97, 1.11%
 ==========  ============  ============
 
 The same figures, at 1x and at 1.25 times the virus power, with the worst
@@ -126,17 +125,17 @@ location of each rail, the power by group and a drop map of each rail at its
 worst offset, are handed off as plain text in ``views/greenstone_pf_ir.txt``
 (``make views-ir``, built from this run's IR analysis).
 
-The worst case is VDD at the offset of 75 um in x and 25 um in y, 1.53% at
-the virus power and 1.91% at 1.25 times it, against 3%. VSS is worst at 25 um
-in x and 25 um in y, 1.48%. The die is 10 um shorter than release 1.0's, so
-at the y offset of 25 um only three or four pads of a rail fall on it, and the
-drop is a little higher than release 1.0's 1.47% despite 20% less power. The
-sign-off release run on the same database, fed at the pads of the 75/25
-offset, reads 1.59% on VDD and 1.16% on VSS. The figures are within 0.3
-points of release_1_1's at every offset.
+The worst case is VDD at the offset of 75 um in x and 25 um in y, 1.54% at
+the virus power and 1.93% at 1.25 times it, against 3%. VSS is worst at 25 um
+in x and 25 um in y, 1.51%. In release 1.2 they were 1.53% and 1.48%. The
+die is about 1 um shorter than release 1.0's, so at the y offset of 25 um only
+three or four pads of a rail fall on it, and the drop is a little higher than
+release 1.0's 1.47% despite 19% less power. The
+sign-off run on the same database, fed at the pads of the 75/25 offset,
+reads 1.60% on VDD and 1.16% on VSS.
 
 The worst VDD and VSS points are on the west index SRAM
-(``u_train/u_index/g_way[0]``, at 29.2, 23.3 um): at the worst offsets the
+(``u_train/u_index/g_way[0]``, at 30.4, 23.3 um): at the worst offsets the
 nearest pads lie about 50 um east, and the index ways and the bridge and
 registers at the west end draw their current along M8 from there. At other
 offsets of release_1_1 the worst points were the index ways, a clock buffer
@@ -146,10 +145,9 @@ added below M8.
 Maps
 ----
 
-The maps of run release_1_2 are byte-identical to those of run release_1_1d,
-which are committed: runs/release_1_1d_ir_vdd.png is the VDD map at its worst offset (75 um in x,
-25 um in y) and runs/release_1_1d_ir_vss.png the VSS map at its own (25 um in
-x, 25 um in y), each 2 pixels per um, blue for no drop and red for the worst drop of
+The maps of run release_1_3 are committed: runs/release_1_3_ir_vdd.png is
+the VDD map at its worst offset (75 um in x, 25 um in y) and
+runs/release_1_3_ir_vss.png the VSS map at its own (25 um in x, 25 um in y), each 2 pixels per um, blue for no drop and red for the worst drop of
 the map. Grey pixels carry no cell pin, and the dark blocks are the SRAMs,
 whose supply pins are joined from the M5 straps.
 

@@ -77,15 +77,15 @@ walk depth                        1 to 16        links followed at most
 prefetch degree                   1 to 4         prefetches per matched walk at most
 recent-prefetch filter            32 entries     FIFO replacement, 46-bit compare
 issue queue                       16 entries     FIFO
-instances                         about 38,000   planned size of the laid-out block, see below
+instances                         about 41,000   planned size of the laid-out block, see below
 ================================  =============  ===========================================
 
 The block is built with six walkers, the top of the accepted range, which
 came nearest the plan's first estimate of about 50,000 instances in the trial
 synthesis of run place_w4. That estimate came before synthesis and does not
-hold. At six walkers the RTL synthesizes to 32,197 cells, and the layout adds
-about 3,440 tap cells, about 1,600 clock, repair and hold cells, the 792 spare
-cells and the 12 macros, so the planned size is about 38,000 instances.
+hold. At six walkers the RTL synthesizes to 34,546 cells, and the layout adds
+about 3,540 tap cells, about 1,900 clock, repair and hold cells, the 792 spare
+cells and the 12 macros, so the planned size is about 41,000 instances.
 Release 1.0 had 43,410, because every held register then had its own hold
 multiplexer and most scan hops needed hold buffers, and the clock
 gating and branch-ordered chains of release 1.1 removed both.
@@ -725,8 +725,8 @@ Spare instances are named ``spare_<cluster>_<kind>_<index>`` (for example
 stand in the netlist and in the hand-off views.
 
 The 792 spare instances (756 spares and 36 tie cells) take 99.7 um2, which
-is 1.8% of the 5,461.5 um2 of standard cells in the layout (run
-spares_1_3a). The outline counts them with the synthesized cells at 54%
+is 1.7% of the 5,731.5 um2 of standard cells in the layout (run
+release_1_3). The outline counts them with the synthesized cells at 54%
 utilization (see Floorplan).
 
 RTL freeze

@@ -9,110 +9,100 @@ prefetches within the 4 KB page. It is one flat block on ASAP7 with twelve SRAM
 macros, clocked at 900 MHz (`clk_l2`) with an AHB-Lite register port on
 `hclk`, and the chip carries 128 copies.
 
-![Routed layout](runs/release_1_1d.png)
+![Routed layout](runs/release_1_3.png)
 
-The picture is the routed block of run release_1_1d (see runs/), byte for
-byte the picture that run release_1_2 made of its equal database: the macro
+The picture is the routed block of run release_1_3 (see runs/): the macro
 row on the south edge, index ways at the west end, history banks in mirrored
 pairs, the walkers over the middle of the history row and the filter and
 issue queue at the east end.
 
-**Status: release 1.2 is signed off.** Release 1.2 changes the hand-off views
-and their checks alone: early and late Liberty models checked against the flat
-layout on every port of both modes at SS and FF, a hand-off SDC that reads
-without this machine's tools, the IR results of the virus run as plain text,
-and the views committed in `views/`, which the sign-off run's `rebuilt` check
-compares with each build. Its build (run release_1_2, one `make signoff` in a
-clean checkout of a5ac70a with `build/` empty) ended in
-`SIGNOFF PASS greenstone_pf: 29 passed; not applicable: frozen, antenna, levels, faults, record`, with `rebuilt` judged, every own
-script passed, and the release run on that build's own database ended in
-`SIGNOFF PASS greenstone_pf: 30 passed; not applicable: frozen, antenna, levels, faults`. Its final database is
-byte-identical to release 1.1's (run release_1_1d) and its GDS equal in every
-shape (`strmcmp`). runs/release_1_2.rst records it.
+**Status: release 1.3 is built and not signed off.** Release 1.3 mends the
+walkers' delta arithmetic, so that a delta across the ends of the line
+address space is out of range and an entry that cannot complete a match
+takes no check cycle, and adds 18 clusters of spare cells (792 instances,
+99.7 um2, 1.7% of the standard-cell area) with a metal-only fix stage. Its
+build, run release_1_3 (runs/release_1_3.rst), passed the whole sign-off run
+(`SIGNOFF PASS greenstone_pf: 29 passed; not applicable: frozen, antenna, levels, faults, record`)
+and the release run (RELEASE_LINE). Of its own checks the skew check fails:
+104.4 ps at SS over every clk_l2 sink against the specification's 80 ps,
+because the tree builder left one register, `u_train/u_index/reset_local`,
+on an upper-tree net a level above its neighbours (70.0 ps without it).
+Every other own check passes. The release build was one `make signoff` of
+ac901bd from an empty `build/`; the release commit adds no flow input, and
+its own `make signoff` and the release run ran on a copy of that build, whose
+final database it rebuilt byte for byte. No build of the release commit from
+an empty `build/` has been run.
 
-Release 1.1 added register clock gating (107 gates in the RTL on 6,083 of
-6,625 flops) and took the standard cells' power under the power virus from
-15.37 to 7.70 mW; runs/release_1_1.rst records its four builds. Since release
-1.2 leaves the layout as it was, the figures below are those of both.
-
-**Release 1.3 is in progress and not built.** It adds 18 clusters of spare
-cells for metal-only fixes (792 instances, 99.7 um2, 1.8% of the
-standard-cell area) and a metal-only fix stage, and changes no function. Its
-first build, run spares_1_3a (runs/spares_1_3a.rst), passed every check of
-the whole sign-off run but `rebuilt` (28 passed), which compared release
-1.2's committed views; its views are now committed. Of its own checks the
-hand-off SDC check fails (port slacks up to 1.69 ps off sign-off's, 1 ps
-allowed), and that is open. On its database the index fix was made in metal
-and passed `frozen` and the other checks asked for, the replay fix did not
-route clean, and the overflow fix failed `frozen` as it must
-(runs/eco_trial.rst). The release build, one `make signoff` from a clean
-checkout with `build/` empty, has not been run, and the rows below that name
-spares_1_3a or eco_trial rest on those runs alone.
+Release 1.2 (a5ac70a, run release_1_2) changed the hand-off views alone and
+is signed off. Release 1.1 added register clock gating and took the standard
+cells' power under the power virus from 15.37 to 7.70 mW;
+runs/release_1_1.rst records its four builds.
 
 ## Targets and results
 
-Figures are from run release_1_2 unless the row names another; run
-release_1_1d's equal database (with run views_1_2a for the views) gave the same in every row.
+Figures are from run release_1_3 unless the row names another.
 
 | target | specification | measured | run |
-|---|---|---|---|---|
-| clk_l2 setup | 1.111 ns at SS, 5% OCV, clock-gating checks included | WNS +30.0 ps at SS (an index hit into walker 5's `pair_forming`), TNS 0; shift +947.5 ps | release_1_2 |
-| hold, `func` and `shift` | no miss at any corner | +12.0 ps at SS, +10.3 ps at TT, +5.2 ps at FF, both modes | release_1_2 |
-| standard-cell power, virus | at most 10.8 mW at SS (30% below 15.38) | 7.70 mW (50% below release 1.0's 15.37) | release_1_2, `make power-groups` |
-| power, virus | macros included | 31.04 mW at SS (23.34 mW in the macros, an estimate on their typical view) | release_1_2 |
-| power, training idle | none set | 14.58 mW at SS (2.64 mW in the standard cells) | release_1_2, `make power-idle` |
-| register clock gating | full clock gating | 107 gates in the RTL on 6,083 of 6,625 flops (91.8%), 6,020 clock pins behind them after scan | release_1_2, `make clock-report` |
-| hold buffers | a few per cent of instances | 571 (1.5%), 217 of them on scan hops; chains are stitched by clock branch | release_1_2 |
-| clk_l2 skew, every sink | at most 80 ps at SS and FF | 67.8 ps at SS, 57.1 ps at FF | release_1_2, own check `make skew` |
-| clock slew | 60 ps at clock pins (TT), the SRAM's 320 ps at its clock pin | 51.0 ps at TT, no pin over | release_1_2 |
-| port skew | within 5% of the period of the mean arrival | 36.1 ps at SS (limit 55.6) | release_1_2 |
-| slew, capacitance, fanout | none over | none on signal nets | release_1_2 |
-| port buffers | every port | every port, scan ports included | release_1_2 |
+|---|---|---|---|
+| clk_l2 setup | 1.111 ns at SS, 5% OCV, clock-gating checks included | WNS +18.2 ps at SS (walker 0's `expected_epoch` into its `request_deferred`), TNS 0; shift +953.8 ps | release_1_3 |
+| hold, `func` and `shift` | no miss at any corner | +13.3 ps at SS, +8.9 ps at TT, +4.3 ps at FF, both modes | release_1_3 |
+| standard-cell power, virus | at most 10.8 mW at SS (30% below 15.38) | 8.03 mW (48% below release 1.0's 15.37) | release_1_3, `make power-groups` |
+| power, virus | macros included | 31.37 mW at SS (23.34 mW in the macros, an estimate on their typical view) | release_1_3 |
+| power, training idle | none set | 14.58 mW at SS (2.64 mW in the standard cells); not run on release 1.3 | release_1_2, `make power-idle` |
+| register clock gating | full clock gating | 107 gates in the RTL on 6,095 of 6,637 flops (91.8%), 6,032 clock pins behind them after scan | release_1_3, `make clock-report` |
+| hold buffers | a few per cent of instances | 607 (1.5%) | release_1_3 |
+| clk_l2 skew, every sink | at most 80 ps at SS and FF | **104.4 ps at SS, missed**: `u_train/u_index/reset_local` is on an upper-tree net, 34 ps ahead of the next sink (70.0 ps without it); 76.1 ps at FF in the clock report | release_1_3, own check `make skew` |
+| clock slew | 60 ps at clock pins (TT), the SRAM's 320 ps at its clock pin | 50.4 ps at TT, no pin over | release_1_3 |
+| port skew | within 5% of the period of the mean arrival | 24.3 ps at SS (limit 55.6) | release_1_3 |
+| slew, capacitance, fanout | none over | none on signal nets | release_1_3 |
+| port buffers | every port | every port, scan ports included | release_1_3 |
 | training rate | at least 500 events per 1,000 cycles | 500 | bench test=workload |
 | prefetch port in the power virus | its peak, 666.7 per 1,000 cycles | 665.5, mean walk depth 16.05 | bench test=workload |
-| instances | about 38,000 (the specification's planned size at six walkers) | 37,251 (33,811 cells, 3,428 taps, 12 macros; fill aside); 38,029 with the spares | release_1_2; spares_1_3a |
-| spare cells | every control register within 70 um of a free spare of each of 16 kinds | 18 clusters, 792 instances, 99.7 um2 (1.8% of the standard-cell area), 0.065 mW under the virus; worst distance 63.3 um | spares_1_3a, own check `make check-spares` |
-| metal-only fix | made from spares alone, sign-off `frozen` against the released database | index fix (12 spares, one flop): 28 nets rerouted, frozen, equivalence, gate-level simulation, timing, routing, DRC and LVS pass, setup +39.5 to +38.2 ps; the overflow fix, which needs more XOR gates than lie within reach, fails frozen on the base layers; the replay fix (18 spares) did not route clean in three rounds, a listed miss | eco_trial, `make eco-fix`, `make eco-fix-bad` |
-| outline | 5:1 to 6:1, long side east-west; die at most 25,520 um2 | core 350.7 x 64.0 um (5.48:1), die 355.0 x 68.3 um, 24,250 um2 | release_1_2 |
-| utilization | 54% | 55.6% routed, 53.9% placed | release_1_2, own check `make utilization` |
-| SLVT share | at most 25% of instances | 0.56% (188 cells) | release_1_2, own check `make slvt` |
-| routing | signals M1 to M7, no violation | 0 violations, no global-route overflow | release_1_2 |
-| static IR drop | 2.4% at the virus power, worst of eight bump offsets | 1.53% on VDD at 75/25 um and 1.48% on VSS at 25/25 um in our own check; 1.59% on VDD and 1.16% on VSS in sign-off at 75/25 um | release_1_2, own check `make ir-offsets` |
-| scan | 16 chains, shift through every chain | 15 chains of 433 to 434 flops on clk_l2, ordered by clock branch, one of 63 on hclk; shift simulation passes | release_1_2, own check `make scan-shift` |
+| deltas across the ends of the line space | out of range, never matched | no match and no prefetch | bench test=delta_wrap |
+| steps of walks that cannot match | two cycles | no stale last link in 24 chains timed for two-cycle steps | bench test=check_cycles |
+| instances | about 41,000 (the specification's planned size at six walkers) | 40,783 (36,444 cells, 3,535 taps, 792 spares, 12 macros; fill aside) | release_1_3 |
+| spare cells | every control register within 70 um of a free spare of each of 16 kinds | 18 clusters, 792 instances, 99.7 um2 (1.7% of the standard-cell area), 0.07 mW under the virus; worst distance 51.2 um | release_1_3, own check `make check-spares` |
+| metal-only fix | made from spares alone, sign-off `frozen` against the released database | index fix (12 spares, one flop) on this layout: 27 nets rerouted, frozen, equivalence, gate-level simulation, timing, routing, DRC and LVS pass, setup and hold unchanged; the overflow fix, which needs more XOR gates than lie within reach, fails frozen on the base layers; the replay fix (18 spares) did not route clean in three rounds, a listed miss | release_1_3; eco_trial (run on spares_1_3a), `make eco-fix`, `make eco-fix-bad` |
+| outline | 5:1 to 6:1, long side east-west; die at most 25,520 um2 | core 355.6 x 64.8 um (5.49:1), die 360.0 x 69.1 um, 24,881 um2 | release_1_3 |
+| utilization | 54% | 55.8% routed | release_1_3, own check `make utilization` |
+| SLVT share | at most 25% of instances | 0.50% (187 cells) | release_1_3, own check `make slvt` |
+| routing | signals M1 to M7, no violation | 0 violations, no global-route overflow | release_1_3 |
+| static IR drop | 2.4% at the virus power, worst of eight bump offsets | 1.54% on VDD at 75/25 um and 1.51% on VSS at 25/25 um in our own check; 1.60% on VDD and 1.16% on VSS in sign-off at 75/25 um | release_1_3, own check `make ir-offsets` |
+| scan | 16 chains, shift through every chain | 15 chains of 434 to 435 flops on clk_l2, ordered by clock branch, one of 63 on hclk; shift simulation passes | release_1_3, own check `make scan-shift` |
 | four-state reset | no unknown control output after reset | passes | own check `make four-state` |
 | mid-stream reset | every gated register clears | passes; fails as it must without the reset term of the filter pointer, index position, counter or configuration gate | own check `make reset-replay` |
-| DRC, LVS, equivalence, crossings, gate-level simulation | pass | pass | release_1_2 |
-| coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | release_1_2 |
-| mutants | 85% caught, 70% in control | 27 of 30, 19 of 20 in control | release_1_2 |
-| timing models | hand-off views | early and late per mode and corner; model minus flat within 0.28 ps on every timed port of both modes at SS and FF (3 ps allowed) | release_1_2, own check `make views-compare` |
-| hand-off SDC | hand-off views | plain SDC; port slacks within 0.63 ps of the mode SDC as signed off (1 ps allowed); **fails on spares_1_3a by up to 1.69 ps**, open | release_1_2; spares_1_3a, own check `make handoff-sdc-check` |
-| abstract | hand-off views | outline, 243 signal pins and both supplies agree with the GDS | release_1_2, own check `make abstract-check` |
+| DRC, LVS, equivalence, crossings, gate-level simulation | pass | pass | release_1_3 |
+| coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | release_1_3 |
+| mutants | 85% caught, 70% in control | 27 of 30, 19 of 20 in control | release_1_3 |
+| timing models | hand-off views | early and late per mode and corner; model minus flat within 0.22 ps on every timed port of both modes at SS and FF (3 ps allowed) | release_1_3, own check `make views-compare` |
+| hand-off SDC | hand-off views | plain SDC; port slacks within 0.61 ps of the mode SDC as signed off (1 ps allowed) | release_1_3, own check `make handoff-sdc-check` |
+| abstract | hand-off views | outline, 243 signal pins and both supplies agree with the GDS | release_1_3, own check `make abstract-check` |
 
 The walker count is 6, the top of the accepted range, chosen when the plan
 still expected about 50,000 instances (trial synthesis in
 runs/place_w4.rst). That estimate came before synthesis; the specification
-now plans about 38,000 and gives the reason (section Sizes). The design is flat, so there is no flat timing
+now plans about 41,000 and gives the reason (section Sizes). The design is flat, so there is no flat timing
 across a hierarchy to check. doc/power.rst gives the virus run's power and
 IR drop, and doc/integration.rst what chip integration needs.
 
 ## Releases
 
-| figure | 1.0 (d5f5255, release_1_0) | 1.1 (123dc84, release_1_1d) | 1.2 (a5ac70a, release_1_2) | 1.3, not built (run spares_1_3a) |
+| figure | 1.0 (d5f5255, release_1_0) | 1.1 (123dc84, release_1_1d) | 1.2 (a5ac70a, release_1_2) | 1.3 (1b8de72, release_1_3) |
 |---|---|---|---|---|
-| verdict of the whole run | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | SIGNOFF FAIL, 28 passed, `rebuilt` failed on release 1.2's views |
-| release run (`--release`) | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | not run |
-| power at SS, virus | 38.74 mW | 31.04 mW | 31.04 mW | 31.14 mW |
-| standard cells alone | 15.37 mW | 7.70 mW | 7.70 mW | 7.79 mW |
-| setup WNS at SS | +38.6 ps | +30.0 ps | +30.0 ps | +39.5 ps |
-| hold, worst corner | +5.9 ps at FF | +5.2 ps at FF | +5.2 ps at FF | +5.5 ps at FF |
-| IR drop, own, worst offset | 1.47% (VDD) | 1.53% (VDD) | 1.53% (VDD) | 1.49% (VDD) |
-| instances, fill aside | 43,410 | 37,251 | 37,251 | 38,029 |
-| hold buffers | 404 | 571 | 571 | not counted |
-| flops behind RTL clock gates | none (SRAMs gated only) | 6,083 of 6,625 RTL flops | 6,083 of 6,625 RTL flops | 6,083 of 6,625 RTL flops |
-| die | 25,512 um2 | 24,250 um2 | 24,250 um2 | 24,446 um2 |
-| spare cells | none | none | none | 792 instances in 18 clusters, 1.8% of the standard-cell area |
-| `rebuilt` in the whole run | not applicable | not applicable | passed, 12 of 12 items | failed (views of 1.2) |
-| model minus flat, worst of every port, both modes, SS and FF | late model only, sample ports at SS | late model only, 17 sample ports at SS | 0.28 ps (hold on the early model, setup on the late) | 0.26 ps |
+| verdict of the whole run | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed; own skew check failed (104.4 ps) |
+| release run (`--release`) | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | RELEASE_CELL |
+| power at SS, virus | 38.74 mW | 31.04 mW | 31.04 mW | 31.37 mW |
+| standard cells alone | 15.37 mW | 7.70 mW | 7.70 mW | 8.03 mW |
+| setup WNS at SS | +38.6 ps | +30.0 ps | +30.0 ps | +18.2 ps |
+| hold, worst corner | +5.9 ps at FF | +5.2 ps at FF | +5.2 ps at FF | +4.3 ps at FF |
+| IR drop, own, worst offset | 1.47% (VDD) | 1.53% (VDD) | 1.53% (VDD) | 1.54% (VDD) |
+| instances, fill aside | 43,410 | 37,251 | 37,251 | 40,783 |
+| hold buffers | 404 | 571 | 571 | 607 |
+| flops behind RTL clock gates | none (SRAMs gated only) | 6,083 of 6,625 RTL flops | 6,083 of 6,625 RTL flops | 6,095 of 6,637 RTL flops |
+| die | 25,512 um2 | 24,250 um2 | 24,250 um2 | 24,881 um2 |
+| spare cells | none | none | none | 792 instances in 18 clusters, 1.7% of the standard-cell area |
+| `rebuilt` in the whole run | not applicable | not applicable | passed, 12 of 12 items | passed, 12 of 12 items |
+| model minus flat, worst of every port, both modes, SS and FF | late model only, sample ports at SS | late model only, 17 sample ports at SS | 0.28 ps (hold on the early model, setup on the late) | 0.22 ps |
 
 Release 1.0 is commit d5f5255. Its run record is runs/release_1_0.rst. To
 build it, check out d5f5255 with `build/` empty and run `make signoff`. It
@@ -136,6 +126,18 @@ layout is release 1.1's, byte for byte. To build it, check out a5ac70a with
 in the same checkout. Run release_1_2 did both, the `make signoff` in
 2 hours 30 minutes at the Makefile's thread counts. runs/release_1_2.rst records it.
 
+Release 1.3 is commit 1b8de72 and its layout is the build of ac901bd, which
+has the same flow inputs. To build it, check out 1b8de72 with `build/` empty
+and run `make signoff`, then
+`signoff run signoff/greenstone_pf.toml --release --out build/signoff/release`
+in the same checkout. Run release_1_3 built ac901bd that way (the flow in 2
+hours 44 minutes) and ran `make signoff` and the release run at the release
+commits on a copy of that build; runs/release_1_3.rst records it. The
+metal-only fixes in `eco/` stay outside the build and CI: `eco/trial` (the
+replay fix) and `eco/overflow` were run at commit 748af6c on run
+spares_1_3a's database (runs/eco_trial.rst), and `eco/index` there and at
+1b8de72 on release 1.3's.
+
 Each release hands over, under `build/views/` after `make signoff`: the filled
 GDS with the SRAMs merged, a LEF abstract, Liberty timing models for `func`
 and `shift` at SS and FF (from release 1.2 an early and a late one each), the
@@ -143,9 +145,10 @@ netlist with and without physical cells, SPEF of the kit's single RC set and
 the SDC of each mode (from release 1.2 a stand-alone one), with
 doc/integration.rst and doc/power.rst. From release 1.2 the LEF, the netlist
 without physical cells, the SDCs, the early and late models and the IR report
-are committed in `views/` (9,498,368 bytes), and each build's sign-off run compares them
-with the ones it has just built. The GDS (60.5 MB) and SPEF (61.7 MB) are left
-out for size; runs/release_1_2.rst gives their sizes and the GDS checksum.
+are committed in `views/` (10,375,815 bytes in release 1.3), and each build's
+sign-off run compares them with the ones it has just built. The GDS (65.1 MB)
+and SPEF (66.5 MB) are left out for size; runs/release_1_3.rst gives their
+sizes and the GDS checksum.
 
 ## Building and testing
 
