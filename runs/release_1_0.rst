@@ -30,21 +30,21 @@ The verdict of the whole sign-off run::
 runs/signoff.csv (``--record``). ``lock`` is not applicable in this run, as
 the tool reports it.
 
-==============================  ==============================================
-figure                          release_1_0
-==============================  ==============================================
-setup WNS, SS, func / shift     +38.6 ps / +886.3 ps, TNS 0
-hold, func, SS / TT / FF        +20.9 / +11.7 / +5.9 ps
-hold, shift, SS / FF            +20.9 / +5.9 ps
-global-route overflow           0
-router violations, DRC          0, 0 (48,388 markers of stock-block rules)
-cells, taps, macros             39,836, 3,562, 12 (43,410 instances)
-cell area, utilization          5,848.7 um2, 54.86%
-die                             364.824 x 69.930 um, 25,512 um2
-power at SS, virus run          38.74 mW (23.37 mW macros, an estimate)
-IR drop, sign-off (x75 y25)     1.55% (9.74 mV)
-clock skew, port skew (sign-off) 41.1 ps, 16.7 ps
-==============================  ==============================================
+=================================  ==============================================
+figure                             release_1_0
+=================================  ==============================================
+setup WNS, SS, func / shift        +38.6 ps / +886.3 ps, TNS 0
+hold, func, SS / TT / FF           +20.9 / +11.7 / +5.9 ps
+hold, shift, SS / FF               +20.9 / +5.9 ps
+global-route overflow              0
+router violations, DRC             0, 0 (48,388 markers of stock-block rules)
+cells, taps, macros                39,836, 3,562, 12 (43,410 instances)
+cell area, utilization             5,848.7 um2, 54.86%
+die                                364.824 x 69.930 um, 25,512 um2
+power at SS, virus run             38.74 mW (23.37 mW macros, an estimate)
+IR drop, sign-off (x75 y25)        1.55% (9.74 mV)
+clock skew, port skew (sign-off)   41.1 ps, 16.7 ps
+=================================  ==============================================
 
 Own scripts, each PASS:
 

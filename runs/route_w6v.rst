@@ -1,5 +1,5 @@
 Closure pass: hold buffers, SRAM clock gates, scan ports, shift hold and the upper grid
-=====================================================================================
+=======================================================================================
 
 The frozen RTL (commit edde08a) and the flow of commit 2c4aa95, built from a
 clean checkout with an empty build folder at 8 threads, through routing, then
@@ -70,24 +70,24 @@ Tree stage: 270 hold buffers for 318 endpoints, setup +56.4 ps. Shift pass:
 fullest at 33.4%). Detailed routing: 13,453, 1,578, 985, then 4 and 0
 violations, about an hour at 8 threads.
 
-==============================  ===================  ===================
-item                            route_w6u            route_w6v
-==============================  ===================  ===================
-hold buffers (tree, shift, GRT) 5,477 + 0 + 74       270 + 6 + 64
-instances                       48,467               43,345
-cells, taps, macros             44,893, 3,562, 12    39,771, 3,562, 12
-cell area                       6,213.7 um2          5,843.9 um2
-utilization                     56.4%                54.8%
-setup, SS                       +42.4 ps             +38.6 ps
-hold, worst of modes, SS/TT/FF  -45.9 ps (shift SS)  -0.36 ps (FF)
-slew misses                     23                   0 (worst 301.9 ps)
-ports without a buffer          4                    0
-clk_l2 skew, SS / FF (own)      49.1 / 54.1 ps       52.5 / 53.6 ps
-IR drop, sign-off (x75 y25)     4.17% (at x25 y25)   1.55% VDD, 1.00% VSS
-IR drop, own, worst offset      3.89%                1.47% (VDD, x75 y25)
-power, SS, workload run         38.3 mW              38.7 mW
-SLVT                            0.08%                0.09%
-==============================  ===================  ===================
+================================  ===================  ===================
+item                              route_w6u            route_w6v
+================================  ===================  ===================
+hold buffers (tree, shift, GRT)   5,477 + 0 + 74       270 + 6 + 64
+instances                         48,467               43,345
+cells, taps, macros               44,893, 3,562, 12    39,771, 3,562, 12
+cell area                         6,213.7 um2          5,843.9 um2
+utilization                       56.4%                54.8%
+setup, SS                         +42.4 ps             +38.6 ps
+hold, worst of modes, SS/TT/FF    -45.9 ps (shift SS)  -0.36 ps (FF)
+slew misses                       23                   0 (worst 301.9 ps)
+ports without a buffer            4                    0
+clk_l2 skew, SS / FF (own)        49.1 / 54.1 ps       52.5 / 53.6 ps
+IR drop, sign-off (x75 y25)       4.17% (at x25 y25)   1.55% VDD, 1.00% VSS
+IR drop, own, worst offset        3.89%                1.47% (VDD, x75 y25)
+power, SS, workload run           38.3 mW              38.7 mW
+SLVT                              0.08%                0.09%
+================================  ===================  ===================
 
 The route_w6v power run is the new virus (665.5 prefetches per 1,000 cycles).
 
