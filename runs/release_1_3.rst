@@ -68,6 +68,15 @@ The whole sign-off run of ``make signoff``::
     N/A   record       25 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS greenstone_pf: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
+The release run, ``signoff run signoff/greenstone_pf.toml --release --out
+build/signoff/release -j 8``, at 1b8de72 on the same database (18:35 to
+18:54)::
+
+    PASS  rebuilt      12 of 12 items passed, 1 s
+    PASS  ir           2 of 2 items passed, 902 s
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS greenstone_pf: 30 passed; not applicable: frozen, antenna, levels, faults
+
 The own checks (12 passed, 2 failed)::
 
     == skew: FAIL

@@ -23,7 +23,8 @@ takes no check cycle, and adds 18 clusters of spare cells (792 instances,
 99.7 um2, 1.7% of the standard-cell area) with a metal-only fix stage. Its
 build, run release_1_3 (runs/release_1_3.rst), passed the whole sign-off run
 (`SIGNOFF PASS greenstone_pf: 29 passed; not applicable: frozen, antenna, levels, faults, record`)
-and the release run (RELEASE_LINE). Of its own checks the skew check fails:
+and the release run
+(`SIGNOFF PASS greenstone_pf: 30 passed; not applicable: frozen, antenna, levels, faults`). Of its own checks the skew check fails:
 104.4 ps at SS over every clk_l2 sink against the specification's 80 ps,
 because the tree builder left one register, `u_train/u_index/reset_local`,
 on an upper-tree net a level above its neighbours (70.0 ps without it).
@@ -90,7 +91,7 @@ IR drop, and doc/integration.rst what chip integration needs.
 | figure | 1.0 (d5f5255, release_1_0) | 1.1 (123dc84, release_1_1d) | 1.2 (a5ac70a, release_1_2) | 1.3 (1b8de72, release_1_3) |
 |---|---|---|---|---|
 | verdict of the whole run | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed; own skew check failed (104.4 ps) |
-| release run (`--release`) | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | RELEASE_CELL |
+| release run (`--release`) | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed |
 | power at SS, virus | 38.74 mW | 31.04 mW | 31.04 mW | 31.37 mW |
 | standard cells alone | 15.37 mW | 7.70 mW | 7.70 mW | 8.03 mW |
 | setup WNS at SS | +38.6 ps | +30.0 ps | +30.0 ps | +18.2 ps |
