@@ -143,4 +143,5 @@ stamps zeroed, and the SPEF 66,516,185 bytes. The committed views take
 10,375,815 bytes.
 
 Not run here: a build of the release commit from an empty ``build/``, the
-replay and overflow fixes on this layout, and ``make power-idle``.
+replay and overflow fixes on this layout. ``make power-idle`` gave 14.72 mW
+with training idle (2.77 mW in the standard cells).

@@ -49,7 +49,7 @@ Figures are from run release_1_3 unless the row names another.
 | hold, `func` and `shift` | no miss at any corner | +13.3 ps at SS, +8.9 ps at TT, +4.3 ps at FF, both modes | release_1_3 |
 | standard-cell power, virus | at most 10.8 mW at SS (30% below 15.38) | 8.03 mW (48% below release 1.0's 15.37) | release_1_3, `make power-groups` |
 | power, virus | macros included | 31.37 mW at SS (23.34 mW in the macros, an estimate on their typical view) | release_1_3 |
-| power, training idle | none set | 14.58 mW at SS (2.64 mW in the standard cells); not run on release 1.3 | release_1_2, `make power-idle` |
+| power, training idle | none set | 14.72 mW at SS (2.77 mW in the standard cells) | release_1_3, `make power-idle` |
 | register clock gating | full clock gating | 107 gates in the RTL on 6,095 of 6,637 flops (91.8%), 6,032 clock pins behind them after scan | release_1_3, `make clock-report` |
 | hold buffers | a few per cent of instances | 607 (1.5%) | release_1_3 |
 | clk_l2 skew, every sink | at most 80 ps at SS and FF | **104.4 ps at SS, missed**: `u_train/u_index/reset_local` is on an upper-tree net, 34 ps ahead of the next sink (70.0 ps without it); 76.1 ps at FF in the clock report | release_1_3, own check `make skew` |
