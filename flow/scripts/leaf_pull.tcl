@@ -131,5 +131,57 @@ foreach inst [$block getInsts] {
   }
 }
 puts "gate pull: $pulled clock gates given a buffer of their own"
+
+# Registers on the upper tree
+# The tree builder can leave a register on a net that drives leaf buffers,
+# a level above its neighbours, where the skew trim cannot delay it. Each
+# such register moves to the output of the nearest leaf buffer on the same
+# net.
+set lowered 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set buffers 0
+  set leaf_buffers {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set sink [$iterm getInst]
+    set master [$sink getMaster]
+    if {[string match clkbuf_* [$sink getName]] && [string match BUF* [$master getName]]} {
+      incr buffers
+      set leaf 1
+      foreach below [[[$sink findITerm Y] getNet] getITerms] {
+        if {[$below isOutputSignal]} continue
+        if {[[$below getMTerm] getName] ne "CLK" || [[[$below getInst] getMaster] isBlock]} { set leaf 0; break }
+      }
+      if {$leaf} { lappend leaf_buffers $sink }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {!$buffers || ![llength $registers]} continue
+  if {![llength $leaf_buffers]} {
+    puts "upper tree: [llength $registers] registers on [$net getName], which drives no leaf buffer"
+    continue
+  }
+  foreach iterm $registers {
+    set box [[$iterm getInst] getBBox]
+    set best ""
+    foreach buffer $leaf_buffers {
+      set buffer_box [$buffer getBBox]
+      set distance [expr {abs([$buffer_box xMin] - [$box xMin]) + abs([$buffer_box yMin] - [$box yMin])}]
+      if {$best eq "" || $distance < [lindex $best 1]} { set best [list $buffer $distance] }
+    }
+    set leaf_net [[[lindex $best 0] findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $leaf_net
+    puts [format "upper tree: %s from %s to %s, %.1f um" [[$iterm getInst] getName] [$net getName] \
+      [$leaf_net getName] [expr {[lindex $best 1] / double($dbu)}]]
+    incr lowered
+  }
+}
+puts "upper tree: $lowered registers moved to a leaf net"
 global_connect
 detailed_placement
