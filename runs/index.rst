@@ -32,6 +32,7 @@ release_1_2    6        GDS, sign-off     +30.0     0           +5.2 / +5.2    0
 spares_1_3a    6        GDS, sign-off     +39.5     0           +5.5 / +5.5    0         0    352.1 x 64.3, 55.6%  38,029
 eco_trial      6        metal-only fix    +38.2     0           +5.5 / +5.5    0         0    352.1 x 64.3, 55.6%  38,029
 release_1_3    6        GDS, sign-off     +18.2     0           +4.3 / +4.3    0         0    355.6 x 64.8, 55.8%  40,783
+cts_upper      6        clock tree        +18.6     --          --             --        --   355.6 x 64.8         --
 =============  =======  ================  ========  ==========  =============  ========  ===  ===================  ======
 
 Records: place_w4.rst, place_w6.rst, place_w6r.rst, place_w6s.rst,
@@ -60,4 +61,5 @@ count is the router's. spares_1_3a (spares_1_3a.rst) is the first build with
 spare cells, and eco_trial (eco_trial.rst) the index fix made in metal on its
 database, whose figures its row gives. release_1_3 (release_1_3.rst) is the
 release 1.3 build with the walkers' delta fix; its own skew check failed
-(104.4 ps at SS).
+(104.4 ps at SS). cts_upper (in release_1_3.rst) is a tree-stage trial of the
+fix for that miss; its WNS is the tree stage's after repair.

@@ -100,8 +100,22 @@ sink is at 375.7 ps and the last at 445.7 ps. Without it the spread is 70.0
 ps. The tree builder left it there; it was so in the tree stage's database
 already, and neither the leaf split nor the skew trim moves a register off
 an upper net. At FF the clock report gives 76.1 ps over every sink, within
-the limit. A fix that moves such registers to the nearest leaf buffer's net
-before the skew trim has not been run through a build.
+the limit.
+
+Run cts_upper tried a fix at the tree stage, on a copy of this build's
+placement with the flow of commit 241a332: the leaf pull now moves any
+register on a net that drives leaf buffers to the nearest of those buffers'
+nets. It moved this register to ``clknet_leaf_5_clk_l2_regs`` (22.7 um away),
+and the skew trim, whose spread had stayed at 108.6 ps in all three rounds
+here, reached 74.2 ps::
+
+    skew trim round 1: 387.6 to 496.2 ps, spread 108.6 ps     (release_1_3)
+    skew trim round 2: 387.6 to 496.2 ps, spread 108.6 ps
+    skew trim round 1: 401.1 to 496.2 ps, spread 95.1 ps      (cts_upper)
+    skew trim round 2: 422.0 to 496.2 ps, spread 74.2 ps
+
+The rest of the tree came out the same. The fix has not been routed, so the
+miss stands for release 1.3.
 
 ========================  =====================  =====================  =====================
 figure                    release_1_2            spares_1_3a            release_1_3

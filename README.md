@@ -28,7 +28,11 @@ and the release run
 104.4 ps at SS over every clk_l2 sink against the specification's 80 ps,
 because the tree builder left one register, `u_train/u_index/reset_local`,
 on an upper-tree net a level above its neighbours (70.0 ps without it).
-Every other own check passes. The release build was one `make signoff` of
+Every other own check passes. Commit 241a332 moves such registers to a
+leaf at the tree stage, where a trial on this build's placement (run
+cts_upper) took the skew trim's spread from 108.6 to 74.2 ps; it has not been
+routed, so a build of the current tree differs from release 1.3 and its views.
+The release build was one `make signoff` of
 ac901bd from an empty `build/`; the release commit adds no flow input, and
 its own `make signoff` and the release run ran on a copy of that build, whose
 final database it rebuilt byte for byte. No build of the release commit from
