@@ -56,7 +56,7 @@ Figures are from run release_1_3 unless the row names another.
 | power, training idle | none set | 14.72 mW at SS (2.77 mW in the standard cells) | release_1_3, `make power-idle` |
 | register clock gating | full clock gating | 107 gates in the RTL on 6,095 of 6,637 flops (91.8%), 6,032 clock pins behind them after scan | release_1_3, `make clock-report` |
 | hold buffers | a few per cent of instances | 607 (1.5%) | release_1_3 |
-| clk_l2 skew, every sink | at most 80 ps at SS and FF | **104.4 ps at SS, missed**: `u_train/u_index/reset_local` is on an upper-tree net, 34 ps ahead of the next sink (70.0 ps without it); 76.1 ps at FF in the clock report | release_1_3, own check `make skew` |
+| clk_l2 skew, every sink | at most 80 ps at SS and FF | **104.4 ps at SS, missed**: `u_train/u_index/reset_local` is on an upper-tree net, 34 ps ahead of the next sink (70.0 ps without it); 76.1 ps at FF in the clock report; the tree-stage fix of 241a332 is not yet routed | release_1_3, own check `make skew` |
 | clock slew | 60 ps at clock pins (TT), the SRAM's 320 ps at its clock pin | 50.4 ps at TT, no pin over | release_1_3 |
 | port skew | within 5% of the period of the mean arrival | 24.3 ps at SS (limit 55.6) | release_1_3 |
 | slew, capacitance, fanout | none over | none on signal nets | release_1_3 |
