@@ -240,8 +240,8 @@ Replay
 ~~~~~~
 
 Replay takes matched walks in rotating order among the walkers that hold one,
-starting after the walker it took last (walker 0 after reset), and produces one
-candidate per cycle. The walker to take next is chosen a cycle ahead, among the
+starting after the walker it took last, and with walker 0 after reset, and
+produces one candidate per cycle. The walker to take next is chosen a cycle ahead, among the
 walkers that hold a match and those whose entry under check may complete one.
 When the chosen walker's entry then does not match, replay takes no walk in that
 cycle and chooses again, so a waiting walk can be taken a cycle later than
