@@ -38,8 +38,8 @@ set_load 10 [get_ports {hrdata[*] hreadyout hresp scan_out[*]}]
 # clock pin whose early and late arrivals lie nearest those of the pin nearest
 # the mean at each corner.
 #   corner  registers  mean (ps)  reference pin (ps)
-#   SS           6590     404.82              405.01
-#   FF           6590     257.94              257.85
+#   SS           6590     404.72              404.94
+#   FF           6590     257.81              257.82
 set_input_delay -clock clk_l2 -reference_pin [get_pins {u_train/g_walker[0].u_walker/current_index[2]$_DFFE_PP_/CLK}] -max 500 [get_ports {trn_valid trn_line_addr[*] trn_pc_sig[*] pf_ready}]
 set_input_delay -clock clk_l2 -reference_pin [get_pins {u_train/g_walker[0].u_walker/current_index[2]$_DFFE_PP_/CLK}] -min 0 [get_ports {trn_valid trn_line_addr[*] trn_pc_sig[*] pf_ready}]
 set_output_delay -clock clk_l2 -reference_pin [get_pins {u_train/g_walker[0].u_walker/current_index[2]$_DFFE_PP_/CLK}] -max 445 [get_ports {trn_ready pf_valid pf_line_addr[*]}]
@@ -51,12 +51,12 @@ set_output_delay -clock clk_l2 -reference_pin [get_pins {u_train/g_walker[0].u_w
 # clock pin whose early and late arrivals lie nearest those of the pin nearest
 # the mean at each corner.
 #   corner  registers  mean (ps)  reference pin (ps)
-#   SS             71     111.38              111.74
-#   FF             71      65.23               65.11
-set_input_delay -clock hclk -reference_pin [get_pins {u_ahb_slave/hrdata[20]$_SDFF_PP0_/CLK}] -max 2000 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hready hwdata[*] hresetn}]
-set_input_delay -clock hclk -reference_pin [get_pins {u_ahb_slave/hrdata[20]$_SDFF_PP0_/CLK}] -min 0 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hready hwdata[*] hresetn}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_ahb_slave/hrdata[20]$_SDFF_PP0_/CLK}] -max 2000 [get_ports {hrdata[*] hreadyout hresp}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_ahb_slave/hrdata[20]$_SDFF_PP0_/CLK}] -min 0 [get_ports {hrdata[*] hreadyout hresp}]
+#   SS             71     111.28              111.54
+#   FF             71      65.17               64.90
+set_input_delay -clock hclk -reference_pin [get_pins {u_ahb_slave/hrdata[19]$_SDFF_PP0_/CLK}] -max 2000 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hready hwdata[*] hresetn}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_ahb_slave/hrdata[19]$_SDFF_PP0_/CLK}] -min 0 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hready hwdata[*] hresetn}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_ahb_slave/hrdata[19]$_SDFF_PP0_/CLK}] -max 2000 [get_ports {hrdata[*] hreadyout hresp}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_ahb_slave/hrdata[19]$_SDFF_PP0_/CLK}] -min 0 [get_ports {hrdata[*] hreadyout hresp}]
 
 # Scan ports
 # Functional mode has no budget of its own for them, so they take the L2
@@ -65,10 +65,10 @@ set_input_delay -clock clk_l2 -reference_pin [get_pins {u_train/g_walker[0].u_wa
 set_input_delay -clock clk_l2 -reference_pin [get_pins {u_train/g_walker[0].u_walker/current_index[2]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set_output_delay -clock clk_l2 -reference_pin [get_pins {u_train/g_walker[0].u_walker/current_index[2]$_DFFE_PP_/CLK}] -max 445 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_output_delay -clock clk_l2 -reference_pin [get_pins {u_train/g_walker[0].u_walker/current_index[2]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay -clock hclk -reference_pin [get_pins {u_ahb_slave/hrdata[20]$_SDFF_PP0_/CLK}] -max 500 [get_ports {scan_in[15]}]
-set_input_delay -clock hclk -reference_pin [get_pins {u_ahb_slave/hrdata[20]$_SDFF_PP0_/CLK}] -min 0 [get_ports {scan_in[15]}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_ahb_slave/hrdata[20]$_SDFF_PP0_/CLK}] -max 445 [get_ports {scan_out[15]}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_ahb_slave/hrdata[20]$_SDFF_PP0_/CLK}] -min 0 [get_ports {scan_out[15]}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_ahb_slave/hrdata[19]$_SDFF_PP0_/CLK}] -max 500 [get_ports {scan_in[15]}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_ahb_slave/hrdata[19]$_SDFF_PP0_/CLK}] -min 0 [get_ports {scan_in[15]}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_ahb_slave/hrdata[19]$_SDFF_PP0_/CLK}] -max 445 [get_ports {scan_out[15]}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_ahb_slave/hrdata[19]$_SDFF_PP0_/CLK}] -min 0 [get_ports {scan_out[15]}]
 
 # scan_en
 set_input_delay -clock clk_l2 -reference_pin [get_pins {u_train/g_walker[0].u_walker/current_index[2]$_DFFE_PP_/CLK}] -max 500 [get_ports scan_en]

@@ -40,12 +40,12 @@ set_load 10 [all_outputs]
 # clock pin whose early and late arrivals lie nearest those of the pin nearest
 # the mean at each corner.
 #   corner  registers  mean (ps)  reference pin (ps)
-#   SS            609     403.02              402.74
-#   FF            609     248.84              249.17
-set_input_delay -clock clk_l2 -reference_pin [get_pins {u_train/g_walker[1].u_walker/entry_load$_SDFF_PP0_/CLK}] -max 4000 [get_ports {trn_valid trn_line_addr[*] trn_pc_sig[*] pf_ready scan_en rst_l2_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay -clock clk_l2 -reference_pin [get_pins {u_train/g_walker[1].u_walker/entry_load$_SDFF_PP0_/CLK}] -min 0 [get_ports {trn_valid trn_line_addr[*] trn_pc_sig[*] pf_ready scan_en rst_l2_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_output_delay -clock clk_l2 -reference_pin [get_pins {u_train/g_walker[1].u_walker/entry_load$_SDFF_PP0_/CLK}] -max 4000 [get_ports {trn_ready pf_valid pf_line_addr[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay -clock clk_l2 -reference_pin [get_pins {u_train/g_walker[1].u_walker/entry_load$_SDFF_PP0_/CLK}] -min 0 [get_ports {trn_ready pf_valid pf_line_addr[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+#   SS            609     403.02              402.82
+#   FF            609     248.79              249.21
+set_input_delay -clock clk_l2 -reference_pin [get_pins {u_filter/write_address[17]$_DFF_P_/CLK}] -max 4000 [get_ports {trn_valid trn_line_addr[*] trn_pc_sig[*] pf_ready scan_en rst_l2_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay -clock clk_l2 -reference_pin [get_pins {u_filter/write_address[17]$_DFF_P_/CLK}] -min 0 [get_ports {trn_valid trn_line_addr[*] trn_pc_sig[*] pf_ready scan_en rst_l2_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_output_delay -clock clk_l2 -reference_pin [get_pins {u_filter/write_address[17]$_DFF_P_/CLK}] -max 4000 [get_ports {trn_ready pf_valid pf_line_addr[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay -clock clk_l2 -reference_pin [get_pins {u_filter/write_address[17]$_DFF_P_/CLK}] -min 0 [get_ports {trn_ready pf_valid pf_line_addr[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 
 # hclk ports, chain 15 among them
 # Budgets on hclk count from the clock at the port registers, taken as the
@@ -53,8 +53,8 @@ set_output_delay -clock clk_l2 -reference_pin [get_pins {u_train/g_walker[1].u_w
 # clock pin whose early and late arrivals lie nearest those of the pin nearest
 # the mean at each corner.
 #   corner  registers  mean (ps)  reference pin (ps)
-#   SS             20     114.47              114.69
-#   FF             20      67.93               68.10
+#   SS             20     114.33              114.46
+#   FF             20      67.84               67.90
 set_input_delay -clock hclk -reference_pin [get_pins {u_ahb_slave/state[3]$_DFF_P_/CLK}] -max 4000 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hready hwdata[*] hresetn scan_in[15]}]
 set_input_delay -clock hclk -reference_pin [get_pins {u_ahb_slave/state[3]$_DFF_P_/CLK}] -min 0 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hready hwdata[*] hresetn scan_in[15]}]
 set_output_delay -clock hclk -reference_pin [get_pins {u_ahb_slave/state[3]$_DFF_P_/CLK}] -max 4000 [get_ports {hrdata[*] hreadyout hresp scan_out[15]}]
