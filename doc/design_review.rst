@@ -468,10 +468,12 @@ were found while building it, with the run that showed each.
        its own sign-off configuration.
      - own check ``make check-spares`` (70 um) and ``check-spares-bad``;
        ``make eco-fix`` with sign-off ``frozen``; ``make eco-fix-bad``
-     - closed on release_1_3: every spare is present and held and the worst
-       distance is 51.2 um; the index fix passed ``frozen`` and every check
-       asked for on that layout and on spares_1_3a's, and the replay fix did
-       not route clean (run eco_trial)
+     - spares closed on release_1_3_1: every spare is present and held and
+       the worst distance is 51.2 um. Metal-only stage: the index fix passed
+       ``frozen`` and every check asked for on release_1_3's layout and on
+       spares_1_3a's; on release_1_3_1's it passed ``frozen`` and left one
+       M3 corner-to-corner spacing (routing and DRC failed), a listed miss;
+       the replay fix did not route clean (run eco_trial)
    * - SP-2
      - With the spares counted, the outline grew by 1.5 um in x. The tree
        builder's gate tree then took a fifth buffer level, the gated
@@ -482,9 +484,9 @@ were found while building it, with the run that showed each.
        buffers and 50.0 ps at the tree stage.
      - own check ``make skew``, sign-off timing
      - closed on spares_1_3a: skew 51.0 ps at SS and 38.9 ps at FF (own
-       check), 46.9 ps in sign-off. On release_1_3 the skew check fails
-       again, at 104.4 ps at SS, for another cause: one register on an
-       upper-tree net (open)
+       check), 46.9 ps in sign-off; on release_1_3_1, 68.2 ps at SS and 48.3
+       ps at FF, with every register on a net that drives leaf buffers moved
+       to a leaf at the tree stage
    * - SP-3
      - A spare flop that is held (dont_touch) stops the tree builder and the
        leaf split after it, which must move its clock pin (ODB-0370 in run

@@ -229,16 +229,14 @@ sample after both resets. It then never arms, and that first transfer holds
 happens at some phases of the two clocks.
 
 Skew over every clk_l2 sink, SRAM clock pins included, is specified at 80 ps
-at SS and FF. Release 1.3 misses it at SS with 104.4 ps, because one register
-(``u_train/u_index/reset_local``) hangs on an upper net of the tree and is
-clocked 34 ps ahead of every other sink; without it the spread is 70.0 ps.
-It is the index unit's own reset register.
+at SS and FF. Release 1.3.1 has 68.2 ps at SS and 48.3 ps at FF over its
+6,602 sinks (release_1_3_1, ``make skew``).
 The registers on port paths lie within 56 ps (5% of the period) of the mean clock
 arrival, and the port budgets count from that mean. For the chip this means
 the block behaves as if its port registers were clocked at one insertion delay,
 which the Liberty model carries. The clk_l2 insertion delay at the port
 registers is 405 ps at SS and 258 ps at FF on their mean, and over every
-sink it spans 358 to 468 ps at SS and 224 to 300 ps at FF (release_1_3,
+sink it spans 395 to 466 ps at SS and 248 to 299 ps at FF (release_1_3_1,
 ``make clock-report`` with the sign-off SPEF), with the SRAM clock pins inside
 that span. The hclk insertion delay is 111 ps at SS.
 
@@ -386,7 +384,10 @@ The router works on the changed nets alone, with every other net held as
 fixed wiring, and the written database is checked again around them. A marker
 between a rerouted net and a neighbour frees that neighbour for the next of
 up to three rounds. The index fix needed two on run spares_1_3a's layout
-(run eco_trial), where it freed one clock leaf, and one on release 1.3's.
+(run eco_trial), where it freed one clock leaf, and one on release 1.3's. On
+release 1.3.1's it took two and left one M3 corner-to-corner spacing against
+a clock leaf net that the stage's own check did not see and sign-off's
+routing and DRC checks did (runs/release_1_3_1.rst).
 
 Known limitations
 -----------------
@@ -408,20 +409,19 @@ Known limitations
 * The SRAM timing and power views are typical only. Paths through a macro
   carry a 10% derate at SS and FF, and the macros' 23.3 mW is an estimate.
 * The SRAMs are not on the scan chains and the block has no memory test.
-* The clock trunk of the plan (DR-7 in the design review) was not built. The
-  tree builder's tree misses the 80 ps skew limit at SS in release 1.3 (104.4
-  ps, one register on an upper net; 76.1 ps at FF).
+* The clock trunk of the plan (DR-7 in the design review) was not built.
 * The index epoch repeats after 4,096 laps of the ring (about 18.6 ms at the
   full event rate), which can cost useless prefetches but no error of
   function.
 * The IR analysis is static and models no package or bump resistance.
 * The hand-off SDC counts each clock's port budgets from one register clock
   pin, while the mode SDC takes the pin nearest the mean at each corner. Port
-  slacks read in plain ``sta`` differ from sign-off's by up to 0.61 ps in
-  release 1.3 (``make handoff-sdc-check``, 1 ps allowed).
+  slacks read in plain ``sta`` differ from sign-off's by up to 0.46 ps in
+  release 1.3.1 (``make handoff-sdc-check``, 1 ps allowed).
 * A metal-only fix has been tried only near a cluster (10 to 19 um from the
-  changed registers, runs eco_trial and release_1_3). The farthest control
-  registers lie 51 um from a spare in release 1.3 and have no trial. A fix of 18 spares and 41 nets in
+  changed registers, runs eco_trial, release_1_3 and release_1_3_1), and on
+  release 1.3.1 it did not come out clean. The farthest control
+  registers lie 51 um from a spare in release 1.3.1 and have no trial. A fix of 18 spares and 41 nets in
   the replay corner did not route clean in three rounds with the other nets
   held, so a fix in a dense corner may need more of its neighbours freed, or
   a full reroute of the metal.

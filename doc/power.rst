@@ -3,9 +3,9 @@ greenstone-pf power and static IR drop
 
 This note gives the chip's power team the block's power under the power
 virus and the static drop of its grid when fed from the chip's bump array.
-Every figure comes from run release_1_3 (runs/release_1_3.rst), the build of
-release 1.3, with the sign-off power run at SS (0.63 V) and our own IR check
-at each bump offset, unless it names another run. Releases 1.1 and 1.2 share
+Every figure comes from run release_1_3_1 (runs/release_1_3_1.rst), the build
+of release 1.3.1, with the sign-off power run at SS (0.63 V) and our own IR
+check at each bump offset, unless it names another run. Releases 1.1 and 1.2 share
 one routed database (runs release_1_1d and release_1_2).
 
 The power virus
@@ -43,23 +43,24 @@ for each 256x32 macro that the requirements add (10.4 mW). It is an estimate.
 The groups below come from the run's per-instance power (``make
 power-groups``), beside those of release 1.0's run (release_1_0).
 
-==================================  ===========  =============  ===========
-group                               1.0 (mW)     1.1, 1.2 (mW)  1.3 (mW)
-==================================  ===========  =============  ===========
-flops                               6.59         2.40           2.40
-clock buffers (``clkbuf*``)         4.50         0.77           0.67
-dummy loads (``clkload*``)          0.86         0.24           0.27
-tree delay buffers (``delaybuf*``)  0.03         0.33           0.37
-clock gates                         0.06         0.14           0.13
-spare cells (``spare_*``)           --           --             0.07
-combinational, repair and hold      3.34         3.82           4.12
-standard cells                      15.37        7.70           8.03
-macros, Liberty                     12.97        12.94          12.94
-macros, fixed                       10.40        10.40          10.40
-total                               38.74        31.04          31.37
-==================================  ===========  =============  ===========
+==================================  ===========  =============  ===========  ===========
+group                               1.0 (mW)     1.1, 1.2 (mW)  1.3 (mW)     1.3.1 (mW)
+==================================  ===========  =============  ===========  ===========
+flops                               6.59         2.40           2.40         2.40
+clock buffers (``clkbuf*``)         4.50         0.77           0.67         0.67
+dummy loads (``clkload*``)          0.86         0.24           0.27         0.27
+tree delay buffers (``delaybuf*``)  0.03         0.33           0.37         0.37
+clock gates                         0.06         0.14           0.13         0.13
+spare cells (``spare_*``)           --           --             0.07         0.07
+combinational, repair and hold      3.34         3.82           4.12         4.13
+standard cells                      15.37        7.70           8.03         8.03
+macros, Liberty                     12.97        12.94          12.94        12.94
+macros, fixed                       10.40        10.40          10.40        10.40
+total                               38.74        31.04          31.37        31.38
+==================================  ===========  =============  ===========  ===========
 
-The 1.3 column is run release_1_3. The spares draw about 0.07 mW, nearly all
+The 1.3 column is run release_1_3 and the 1.3.1 column run release_1_3_1,
+the same netlist laid out again from the tree stage. The spares draw about 0.07 mW, nearly all
 of it the clock power of the 72 spare flops, which sit on leaves of the tree
 so that a fix needs no new clock wire (64.8 uW in run spares_1_3a, 62.7 uW of
 it clock and 2.1 uW leakage). The combinational group grew by 0.19 mW over
@@ -75,7 +76,7 @@ group had grown by 0.48 mW over release 1.0, with 571 hold buffers (217 of
 them on scan hops) against release 1.0's 404; in the first build of release
 1.1 (run release_1_1), stitched by location, 3,122 of its 3,405 hold buffers
 sat on scan hops, and the group drew 3.88 mW. Release 1.3 has 607 hold
-buffers. By kind, the total is 15.94 mW internal, 3.11 mW switching and 1.92
+buffers and release 1.3.1 641. By kind, the total is 15.94 mW internal, 3.11 mW switching and 1.92
 mW leakage in the standard cells and the macros' Liberty power, with the fixed macro power on top. The IR analysis uses this
 total, each instance at its own power.
 
@@ -110,14 +111,14 @@ percent of 0.63 V, at the virus power:
 ==========  ============  ============
 offset      VDD           VSS
 ==========  ============  ============
-x 0, y 0    6.18, 0.98%   6.38, 1.01%
-x 25, y 0   5.87, 0.93%   6.24, 0.99%
+x 0, y 0    6.19, 0.98%   6.38, 1.01%
+x 25, y 0   5.88, 0.93%   6.24, 0.99%
 x 50, y 0   6.11, 0.97%   6.35, 1.01%
 x 75, y 0   5.87, 0.93%   6.10, 0.97%
-x 0, y 25   7.94, 1.26%   6.40, 1.02%
-x 25, y 25  6.76, 1.07%   9.49, 1.51%
-x 50, y 25  7.58, 1.20%   7.92, 1.26%
-x 75, y 25  9.71, 1.54%   6.97, 1.11%
+x 0, y 25   7.94, 1.26%   6.41, 1.02%
+x 25, y 25  6.76, 1.07%   9.50, 1.51%
+x 50, y 25  7.60, 1.21%   7.92, 1.26%
+x 75, y 25  9.71, 1.54%   6.98, 1.11%
 ==========  ============  ============
 
 The same figures, at 1x and at 1.25 times the virus power, with the worst
@@ -127,7 +128,8 @@ worst offset, are handed off as plain text in ``views/greenstone_pf_ir.txt``
 
 The worst case is VDD at the offset of 75 um in x and 25 um in y, 1.54% at
 the virus power and 1.93% at 1.25 times it, against 3%. VSS is worst at 25 um
-in x and 25 um in y, 1.51%. In release 1.2 they were 1.53% and 1.48%. The
+in x and 25 um in y, 1.51%. In release 1.2 they were 1.53% and 1.48%, and
+release 1.3 read the same as release 1.3.1 to within 0.02 mV. The
 die is about 1 um shorter than release 1.0's, so at the y offset of 25 um only
 three or four pads of a rail fall on it, and the drop is a little higher than
 release 1.0's 1.47% despite 19% less power. The
@@ -145,9 +147,9 @@ added below M8.
 Maps
 ----
 
-The maps of run release_1_3 are committed: runs/release_1_3_ir_vdd.png is
+The maps of run release_1_3_1 are committed: runs/release_1_3_1_ir_vdd.png is
 the VDD map at its worst offset (75 um in x, 25 um in y) and
-runs/release_1_3_ir_vss.png the VSS map at its own (25 um in x, 25 um in y), each 2 pixels per um, blue for no drop and red for the worst drop of
+runs/release_1_3_1_ir_vss.png the VSS map at its own (25 um in x, 25 um in y), each 2 pixels per um, blue for no drop and red for the worst drop of
 the map. Grey pixels carry no cell pin, and the dark blocks are the SRAMs,
 whose supply pins are joined from the M5 straps.
 

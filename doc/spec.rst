@@ -725,8 +725,8 @@ Spare instances are named ``spare_<cluster>_<kind>_<index>`` (for example
 stand in the netlist and in the hand-off views.
 
 The 792 spare instances (756 spares and 36 tie cells) take 99.7 um2, which
-is 1.7% of the 5,731.5 um2 of standard cells in the layout (run
-release_1_3). The outline counts them with the synthesized cells at 54%
+is 1.7% of the 5,734.6 um2 of standard cells in the layout (run
+release_1_3_1). The outline counts them with the synthesized cells at 54%
 utilization (see Floorplan).
 
 RTL freeze

@@ -33,12 +33,15 @@ spares_1_3a    6        GDS, sign-off     +39.5     0           +5.5 / +5.5    0
 eco_trial      6        metal-only fix    +38.2     0           +5.5 / +5.5    0         0    352.1 x 64.3, 55.6%  38,029
 release_1_3    6        GDS, sign-off     +18.2     0           +4.3 / +4.3    0         0    355.6 x 64.8, 55.8%  40,783
 cts_upper      6        clock tree        +18.6     --          --             --        --   355.6 x 64.8         --
+release_1_3_1  6        GDS, sign-off     +0.4      0           +4.9 / +4.9    0         0    355.6 x 64.8, 55.8%  40,826
+clean14        6        GDS               --        --          --             --        0    355.6 x 64.8, 55.8%  40,826
 =============  =======  ================  ========  ==========  =============  ========  ===  ===================  ======
 
 Records: place_w4.rst, place_w6.rst, place_w6r.rst, place_w6s.rst,
 place_w6t.rst, region_trials.rst, place_w6u.rst, cts_trunk.rst,
-route_w6u.rst, route_w6v.rst, release_1_0.rst, release_1_1.rst and
-views_1_2a.rst, with the
+route_w6u.rst, route_w6v.rst, release_1_0.rst, release_1_1.rst,
+views_1_2a.rst, release_1_2.rst, spares_1_3a.rst, eco_trial.rst,
+release_1_3.rst and release_1_3_1.rst, with the
 layout pictures beside them. release_1_1 is the gated design (release 1.1),
 whose sign-off run failed on clock slew at TT. cts_slew_d25 and
 cts_leaf_pull are trials against that miss at the tree stage, recorded in
@@ -62,4 +65,8 @@ spare cells, and eco_trial (eco_trial.rst) the index fix made in metal on its
 database, whose figures its row gives. release_1_3 (release_1_3.rst) is the
 release 1.3 build with the walkers' delta fix; its own skew check failed
 (104.4 ps at SS). cts_upper (in release_1_3.rst) is a tree-stage trial of the
-fix for that miss; its WNS is the tree stage's after repair.
+fix for that miss; its WNS is the tree stage's after repair. release_1_3_1
+(release_1_3_1.rst) is the release 1.3.1 build with that fix, rebuilt from
+the tree stage on release_1_3's placement, and clean14 (in the same record)
+the same flow inputs built from an empty folder to the GDS, whose final
+database is byte-identical to release_1_3_1's.
