@@ -80,9 +80,9 @@ buffers and release 1.3.1 641. By kind, the total is 15.94 mW internal, 3.11 mW 
 mW leakage in the standard cells and the macros' Liberty power, with the fixed macro power on top. The IR analysis uses this
 total, each instance at its own power.
 
-With training idle (``make power-idle`` on run release_1_3: the bench's
+With training idle (``make power-idle`` on run release_1_3_1: the bench's
 ``test=ahb`` run from 1,000 to 3,100 ns, after the reset's sweep, with only
-register accesses) the block draws 14.72 mW, of which 2.77 mW in the
+register accesses) the block draws 14.72 mW, of which 2.78 mW in the
 standard cells, 1.55 mW of macro Liberty power and the fixed 10.4 mW. Most of the 128 copies sit near
 this figure when their cores do not miss.
 

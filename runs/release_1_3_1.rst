@@ -132,6 +132,9 @@ The hand-off GDS is 65,212,230 bytes, SHA-256
 stamps zeroed (``make gds-digest``), and the SPEF 66,642,010 bytes. The
 committed views take 10,379,610 bytes.
 
+``make power-idle`` on this layout gave 14.72 mW with training idle (2.78 mW
+in the standard cells, 1.55 mW of macro Liberty power).
+
 Not run here, or open:
 
 * The tree stage reports, and does not move, a register on a net that drives
@@ -148,5 +151,3 @@ Not run here, or open:
   ``frozen``, equivalence, gate-level simulation, timing and LVS among those
   passed. On release_1_3 the same fix passed. It is a listed miss of the
   metal-only stage on this layout.
-* ``make power-idle`` on this layout: not run at the time of this record; the
-  README's training-idle figure is release_1_3's.

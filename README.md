@@ -50,7 +50,7 @@ Figures are from run release_1_3_1 unless the row names another.
 | hold, `func` and `shift` | no miss at any corner | +13.8 ps at SS, +9.7 ps at TT, +4.9 ps at FF, both modes | release_1_3_1 |
 | standard-cell power, virus | at most 10.8 mW at SS (30% below 15.38) | 8.03 mW (48% below release 1.0's 15.37) | release_1_3_1, `make power-groups` |
 | power, virus | macros included | 31.38 mW at SS (23.34 mW in the macros, an estimate on their typical view) | release_1_3_1 |
-| power, training idle | none set | 14.72 mW at SS (2.77 mW in the standard cells) | release_1_3, `make power-idle` |
+| power, training idle | none set | 14.72 mW at SS (2.78 mW in the standard cells) | release_1_3_1, `make power-idle` |
 | register clock gating | full clock gating | 107 gates in the RTL on 6,095 of 6,637 flops (91.8%), 6,032 clock pins behind them after scan | release_1_3_1, `make clock-report` |
 | hold buffers | a few per cent of instances | 641 (1.6%) | release_1_3_1 |
 | clk_l2 skew, every sink | at most 80 ps at SS and FF | 68.2 ps at SS and 48.3 ps at FF over 6,602 sinks, SRAM clock pins included | release_1_3_1, own check `make skew` |
