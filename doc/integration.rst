@@ -4,9 +4,8 @@ greenstone-pf integration notes
 greenstone-pf is the L2 delta-correlation prefetcher of one core, a flat ASAP7
 block with twelve SRAM macros that the chip places 128 times. These notes give
 what chip integration needs to place, clock, power and time it. Measured
-figures come from the release 1.2 build (run release_1_2, commit a5ac70a),
-whose final database is byte-identical to release 1.1's (run release_1_1d),
-unless a figure names another run.
+figures come from the release 1.3.1 build (run release_1_3_1, commit
+6a24f83), unless a figure names another run.
 
 Hand-off views
 --------------
@@ -16,10 +15,10 @@ stage, into ``build/views/``, and ``make signoff`` runs it before the sign-off
 run. The views that chip integration reads are committed in ``views/``, each
 with a header naming its generator, and the sign-off run's ``rebuilt`` check
 compares them with the ones just built. The committed set was built from the
-database of run release_1_1d (run views_1_2a), and the release 1.2 build
-(run release_1_2) rebuilt every file of it byte for byte. The GDS (60.5 MB)
-and the SPEF (61.7 MB) are not committed because of their size;
-runs/release_1_2.rst gives their sizes and a checksum of the GDS.
+database of run release_1_3_1, whose ``make signoff`` at the release commits
+rebuilt every file of it byte for byte. The GDS (65.2 MB) and the SPEF (66.6
+MB) are not committed because of their size; runs/release_1_3_1.rst gives
+their sizes and a checksum of the GDS.
 
 ==========================================  ===========  ======================================
 file                                        format       contents
@@ -56,7 +55,7 @@ analysis. In OpenSTA that is::
     read_liberty -max views/greenstone_pf_func_ss_late.lib
 
 Read alone, the late library is optimistic for hold at the top by up to
-141 ps (``pf_valid`` at SS). Both libraries carry the same input setup and
+141 ps (``pf_valid`` at SS, run release_1_2). Both libraries carry the same input setup and
 hold constraints. Each model is written in a session of its own corner, from a
 copy of the mode's SDC without the driving cell and the output loads. Its
 clock-to-output tables are measured at the port with each table load, so the
@@ -66,7 +65,7 @@ top's load alone. The models carry no derate.
 ``make views-compare`` times every port of both modes at SS and at FF twice:
 the models inside a one-instance top, and the flat netlist with its SPEF under
 the same constraints. Hold is judged on the early models and setup on the late
-ones, within 3 ps. The worst difference is 0.28 ps (run release_1_2).
+ones, within 3 ps. The worst difference is 0.22 ps.
 ``views-compare-bad`` builds release 1.1's kind of model, whose early library
 carries the late tables, and the comparison must fail on its hold figures.
 ``views-model-bad`` gives the model generator's own checks three bad inputs
@@ -85,13 +84,12 @@ The hand-off SDC of each mode is plain SDC, for timing the block flat with
 port budgets count from a reference register clock pin, chosen as the register
 whose clock arrives nearest the mean arrival over the clock's registers at both
 SS and FF. The SDC gives those means and the pin's arrival beside the budgets
-(in ``func``, clk_l2 at 365.1 ps at SS and 230.2 ps at FF). ``make
+(in ``func``, clk_l2 at 404.7 ps at SS and 257.8 ps at FF). ``make
 handoff-sdc-check`` reads it in a plain ``sta`` session with only the kit
 Liberty, and compares every port's setup and hold slack with the mode's own SDC
-as sign-off reads it. They agree within 0.63 ps in both modes at SS and FF
-(run release_1_2). With
-the reference pins removed, so that budgets count from the clock ports, the
-check fails by up to 392 ps (``handoff-sdc-check-bad``).
+as sign-off reads it. They agree within 0.46 ps in both modes at SS and FF.
+With the reference pins removed, so that budgets count from the clock ports,
+the check fails by up to 392 ps (``handoff-sdc-check-bad``, run release_1_2).
 
 IR results
 ~~~~~~~~~~
@@ -115,8 +113,8 @@ zeroed, since two builds of the same database differ only there.
 Outline and routing layers
 --------------------------
 
-The core is 350.7 x 64.0 um and the die 355.0 x 68.3 um (5.48:1, long side
-east-west, 54% utilization at the floorplan, 55.6% routed). The twelve
+The core is 355.6 x 64.8 um and the die 360.0 x 69.1 um (5.49:1, long side
+east-west, 54% utilization at the floorplan, 55.8% routed). The twelve
 macros sit in one row along the south edge. Signals and clocks are routed on
 M2 to M7. M8 and M9 carry power straps alone.
 
@@ -318,9 +316,9 @@ which is 18.9 mV at 0.63 V. Because static drop is linear in current this is
 checked as 2.4% (15.1 mV) at the virus power. That 3% is this block's share of
 the supply budget. In the chip the drops of the levels add, so the chip's own
 grid and the package drop come on top of it and must fit in what remains.
-The virus run gives 31.0 mW at SS (7.7 mW in the standard cells), and the
-worst offset (75 um in x, 25 um in y) drops 1.53% on VDD, 1.91% at 1.25
-times the power. With training idle the block draws 14.6 mW (release_1_2). doc/power.rst gives
+The virus run gives 31.4 mW at SS (8.0 mW in the standard cells), and the
+worst offset (75 um in x, 25 um in y) drops 1.54% on VDD, 1.93% at 1.25
+times the power. With training idle the block draws 14.7 mW. doc/power.rst gives
 every offset and rail. The SRAM power is an estimate, because the macros have
 a typical view only.
 
@@ -332,9 +330,10 @@ the eight ``fakeram_256x64`` and 0.6 mW for each of the four
 ----------
 
 Every figure of the block is paid 128 times on the chip. The dies take
-3.10 mm2 (128 x 24,250 um2), 37,251 instances a copy (33,811 cells, 3,428
-taps and 12 macros, fill aside), the virus power comes to 3.97 W at SS, the
-fixed SRAM power above to 1.33 W of it, and the idle power to 1.87 W. The dense M8 and M9 straps cost
+3.18 mm2 (128 x 24,881 um2), 40,826 instances a copy (36,487 cells, 792
+spares, 3,535 taps and 12 macros, fill aside), the virus power comes to 4.02
+W at SS, the fixed SRAM power above to 1.33 W of it, and the idle power to
+1.88 W. The dense M8 and M9 straps cost
 no signal track. M5 to M7 keep their straps at 5.4 and 10.8 um, since each
 strap there is paid in signal tracks in all 128 copies and the drop no longer
 needs them.
@@ -395,7 +394,7 @@ Known limitations
 * In OpenSTA with the kit Liberty, ``scan_en`` held at 1 disables the clock
   gates' CLK to GCLK arcs, whose Liberty arc carries a ``when`` condition. In
   ``shift`` a plain ``sta`` session with the hand-off SDC therefore clocks
-  only the 557 registers outside the gates and times 65 of the 243 ports, and
+  only the 557 registers outside the gates and times 64 of the 243 ports, and
   the shift SDC's reference pins are chosen among those registers. The
   timing models are built with ``scan_en`` free in ``shift`` for that reason.
 * ``rst_l2_n`` is bounded by ``set_max_delay`` with clock latency ignored.
